@@ -73,28 +73,33 @@ set row_height [$row_site getHeight]
 # OUTLINE
 set ratio [expr {double([$core dx]) / [$core dy]}]
 set note [format " (core %s x %s um, %.4f)" [um [$core dx]] [um [$core dy]] $ratio]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+append note [format ", die %s x %s um, %.4f" [um [$die dx]] [um [$die dy]] $die_ratio]
 set misses {}
-if {abs($ratio / 1.3 - 1.0) > 0.01} {
-  lappend misses [format "core %s x %s um is %.4f to 1, 1.3 within 1%% expected" [um [$core dx]] [um [$core dy]] $ratio]
+if {abs($ratio / 1.3 - 1.0) > 0.001} {
+  lappend misses [format "core %s x %s um is %.4f to 1, 1.3 within 0.1%% expected" [um [$core dx]] [um [$core dy]] $ratio]
+}
+if {abs($die_ratio / 1.3 - 1.0) > 0.001} {
+  lappend misses [format "die %s x %s um is %.4f to 1, 1.3 within 0.1%% expected" [um [$die dx]] [um [$die dy]] $die_ratio]
 }
 verdict "outline ratio" $misses $note
 
 # The core snaps to the site and row grid, so each margin may grow by less
 # than one site or one row.
 set misses {}
-set margin [expr {round($core_margin * $dbu)}]
-set die_width [expr {round(($core_width + 2 * $core_margin) * $dbu)}]
-set die_height [expr {round(($core_height + 2 * $core_margin) * $dbu)}]
+set die_width [expr {round(($core_width + 2 * $core_margin_x) * $dbu)}]
+set die_height [expr {round(($core_height + 2 * $core_margin_y) * $dbu)}]
 if {abs([$die dx] - $die_width) > 1 || abs([$die dy] - $die_height) > 1} {
   lappend misses "die [um [$die dx]] x [um [$die dy]] um, [um $die_width] x [um $die_height] um from the flow settings"
 }
-foreach {side extra step} [list \
-    west [expr {[$core xMin] - [$die xMin]}] $site_width \
-    east [expr {[$die xMax] - [$core xMax]}] $site_width \
-    south [expr {[$core yMin] - [$die yMin]}] $row_height \
-    north [expr {[$die yMax] - [$core yMax]}] $row_height] {
+foreach {side extra step expected} [list \
+    west [expr {[$core xMin] - [$die xMin]}] $site_width $core_margin_x \
+    east [expr {[$die xMax] - [$core xMax]}] $site_width $core_margin_x \
+    south [expr {[$core yMin] - [$die yMin]}] $row_height $core_margin_y \
+    north [expr {[$die yMax] - [$core yMax]}] $row_height $core_margin_y] {
+  set margin [expr {round($expected * $dbu)}]
   if {$extra < $margin || $extra - $margin >= $step} {
-    lappend misses "$side margin [um $extra] um, $core_margin um expected"
+    lappend misses "$side margin [um $extra] um, $expected um expected"
   }
 }
 verdict "outline margins" $misses
@@ -153,8 +158,8 @@ if {![file exists $scan_file]} {
   odb::dbDatabase_destroy $scan_db
   set utilization [expr {100.0 * $scan_area / $core_area}]
   set note [format " (%.1f%% of the core, %.0f um2)" $utilization [expr {$scan_area / $dbu / $dbu}]]
-  if {$utilization < 50.0 || $utilization > 56.0} {
-    lappend misses [format "%.1f%% of the core (%.0f um2 in the scan netlist), 50%% to 56%% expected" \
+  if {abs($utilization - 53.0) > 0.5} {
+    lappend misses [format "%.1f%% of the core (%.0f um2 in the scan netlist), 53%% within half a point expected" \
       $utilization [expr {$scan_area / $dbu / $dbu}]]
   }
 }

@@ -33,11 +33,14 @@ set typical_libs [list \
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # OUTLINE
-# Core of 1.3:1 sized for 53% utilization from the scan netlist (see the
-# floorplan notes). The margin holds the supply forks and the tap pins.
-set core_width 2500.0
-set core_height 1925.0
-set core_margin 40.0
+# Fixed at RTL freeze: 521 rows of 5,334 sites give 53.0% utilization of the
+# scan netlist at 1.3:1. The north and south margins hold the supply forks
+# and the tap pins, and are ten rows deep so that the rows stay on the
+# 0.42 um track grid. The side margins keep the die at 1.3:1 as well.
+set core_width 2560.32
+set core_height 1969.38
+set core_margin_x 48.96
+set core_margin_y 37.8
 
 # LAYERS
 set signal_bottom Metal2
@@ -75,8 +78,12 @@ proc set_wire_parasitics {} {
 # enable free and times it like the scan data, so that repair buffers it (it
 # reaches every flop) and shift paths get hold repair. scan_mode stays held,
 # since it is static in every mode. Sign-off times each mode with its own SDC.
+# Its delays count from the mean clock arrival like every other port, or
+# after the tree every scan enable pin shows a false hold miss of the whole
+# insertion delay (run 9).
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk_px -max 3.75 [get_ports scan_en]
-  set_input_delay -clock clk_px -min 0.0 [get_ports scan_en]
+  set outside [at_mean_arrival clk_px]
+  set_input_delay {*}$outside -max 3.75 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 }

@@ -7,16 +7,24 @@ link_design sfc
 read_sdc constraints/func.sdc
 
 # OUTLINE
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
-source $platform_dir/make_tracks.tcl
+
+# ROUTING TRACKS
+# Signal tracks follow the cells' own grid, 0.48 um across and 0.42 um up,
+# on every layer up to Metal5. The platform's tracks miss the pin grid on the
+# vertical layers, which costs the router access points and time.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 # The core snaps to the site and row grid, so the macros use the snapped box
 set core [[ord::get_db_block] getCoreArea]
@@ -79,7 +87,9 @@ set narrow_width [expr {[$narrow_master getWidth] / 1000.0}]
 set narrow_height [expr {[$narrow_master getHeight] / 1000.0}]
 set centre_left [expr {$west_x + $macro_width}]
 set centre_right $east_x
-set narrow_gap 60.0
+# The gap between them is wider than the TopMetal1 pitch, so that the rows
+# in it always meet a strap of each rail.
+set narrow_gap 100.0
 set narrow_x [snap [expr {($centre_left + $centre_right - 2 * $narrow_width - $narrow_gap) / 2.0}] $site_width $core_left]
 set narrow_y [expr {$core_top - $narrow_height}]
 place_sram u_vectors0.u_sram $narrow_x $narrow_y R0
