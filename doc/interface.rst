@@ -234,7 +234,7 @@ bit     name             access  reset  meaning
 0       COMMIT_PENDING   RO      0      a commit is requested and not yet acknowledged
 1       TABLES_INVALID   W1C     0      an MBIST test has overwritten the tables
 2       PIXEL_RESET      RO      --     pixel domain in reset or held by MBIST
-3       MBIST_ACTIVE     RO      --     an MBIST test holds the pixel domain
+3       MBIST_ACTIVE     RO      --     the MBIST engine holds the pixel domain
 4       FIFO_EMPTY       RO      1      every accepted table write has been taken
 ======  ===============  ======  =====  ====================================================
 
@@ -244,13 +244,16 @@ The state bits of STATUS are seen through synchronisers in ``hclk``:
   falls two to three ``hclk`` cycles after the pixel domain has dropped its
   acknowledge, which it does once it has seen the request fall.
 - PIXEL_RESET rises within two ``hclk`` cycles after ``rst_px_n`` falls and
-  falls three to four ``hclk`` cycles after it rises. For an MBIST test it
-  follows MBIST_ACTIVE with one more cycle.
-- MBIST_ACTIVE follows the test's hold of the pixel domain with two to three
-  ``hclk`` cycles of delay.
-- TABLES_INVALID is set for as long as MBIST_ACTIVE is high. Writing 1 to bit 1
-  clears it once the test has ended. A clear written during the test has no
-  effect.
+  falls within seven ``hclk`` cycles after it rises, since the MBIST engine's
+  exit sequence runs after every pixel reset. For an MBIST test it follows
+  MBIST_ACTIVE with one more cycle.
+- MBIST_ACTIVE follows the MBIST engine's hold of the pixel domain with two to
+  three ``hclk`` cycles of delay. The engine holds it during a test and during
+  the exit sequence that ends a test or a pixel reset.
+- TABLES_INVALID is set for as long as a test runs, from its start to the end
+  of its exit sequence, seen through a synchroniser in ``hclk``. Writing 1 to
+  bit 1 clears it once the test has ended. A clear written during the test has
+  no effect. A pixel reset without a test leaves it unchanged.
 - FIFO_EMPTY goes low in the cycle after a table write's data phase and high
   again two to three ``hclk`` cycles after the mapper has taken the last entry.
 

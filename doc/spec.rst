@@ -304,8 +304,12 @@ The three clocks are asynchronous to each other.
   then change between clock edges when the reset asserts. The synchronised
   reset is high from the second ``clk_px`` edge after ``rst_px_n`` falls to the
   second edge after it rises, and the logic clears at the edges inside that
-  window. ``px_ready`` and ``mv_ready`` are masked by the synchronised reset,
-  so they are low in every cycle in which it is high. A plane word already in
+  window. The MBIST engine then runs its exit sequence, the one sequence that
+  is safe from any of its states, and holds the functional logic in reset
+  until the fifth edge after ``rst_px_n`` rises. This also gives the engine a
+  known state from power-up. ``px_ready`` and ``mv_ready`` are masked by the
+  synchronised reset and the hold, so they are low in every cycle in which
+  either is high. A plane word already in
   the port register may still leave in the first of those cycles. Minimum length: 32 ``clk_px`` cycles, which covers the two-flop
   synchroniser, the collars' exit sequence and the copies of the pixel domain's
   reset state that the bus and test domains see.
@@ -376,19 +380,21 @@ Clock gates take ``scan_en`` on their test enable.
 Floorplan
 ---------
 
-The core is 2499.4 um by 1920.2 um (1.30:1) inside a 40 um margin, with the
-rows on the site grid (0.48 um by 3.78 um). The margin carries the supply
-forks and the tap pins.
+The outline was fixed at RTL freeze. The die is 2658.24 um by 2044.98 um
+(1.30:1, 5.436 mm2) and the core 2560.32 um by 1969.38 um (1.30:1), which is
+5,334 sites by 521 rows of 0.48 um by 3.78 um. The north and south margins are
+37.8 um (ten rows, so the rows stay on the 0.42 um track grid) and carry the
+supply forks and the tap pins; the side margins are 48.96 um.
 
 - Two columns of six 512x64 macros (784.5 um by 191.3 um) stand against the
   west and east core edges as three facing pairs. The lower macro of a pair is
   mirrored (MX) so that both pin rows face the logic strip between them. The
-  three strips share the height that the macros leave, 253.3 um each.
+  three strips share the height that the macros leave, 272.2 um each.
 - West, south to north: TABLE_R and TABLE_G, TABLE_B and ERRORS, LINE0 and
   LINE1. East: PLANE0 and PLANE1, PLANE2 and PLANE3, LINE2 and LINE3. Pixels
   enter beside the tables and plane words leave beside the plane buffers,
   where only 35% of the period is left.
-- The centre, 930 um wide, holds VECTORS0 and VECTORS1 against the north edge
+- The centre, 991.4 um wide, holds VECTORS0 and VECTORS1 against the north edge
   with their pins facing south, and the window, staging and control logic.
 - Pins: ``px_`` on the west edge at the table strip, ``pw_`` on the east edge
   over the two plane strips, ``mv_`` at the north centre, and the bus,
@@ -396,10 +402,12 @@ forks and the tap pins.
 
 The macros block Metal1 to Metal4, so signals cross them only on Metal5.
 
-The outline is sized for a starting utilization of 53% with the scan
-netlist's cell area. With 0.82 mm2 of cells after scan replacement and 1.857
-mm2 of macros, 53% needs 5.05 mm2 of core against the 4.80 mm2 used here
-(55.7%). The outline is fixed at RTL freeze from the frozen scan netlist.
+The outline gives a starting utilization of 53.0%. The frozen scan netlist
+holds 2,674,097 um2 of cells and macros (0.817 mm2 of cells after scan
+replacement, 1.857 mm2 of macros), and 53% of that needs a core of
+5.045 mm2, which at 1.3:1 is 2561 um by 1970 um before snapping to the site
+and row grid. The vector buffers stand 100 um apart, wider than the TopMetal1
+strap pitch, so that the rows between them meet a strap of each rail.
 
 Power grid
 ----------

@@ -66,6 +66,7 @@ module sfc #(
   // RESETS
   logic px_rst;         // synchronised rst_px_n
   logic mbist_hold;
+  logic mbist_busy;
   logic func_rst;       // pixel datapath reset, also held during MBIST
 
   sfc_reset_sync u_px_reset (
@@ -235,6 +236,7 @@ module sfc #(
     .clk_px         (clk_px),
     .rst_px_n       (rst_px_n),
     .mbist_hold     (mbist_hold),
+    .mbist_busy     (mbist_busy),
     .bus_reset      (bus_reset),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -480,7 +482,6 @@ module sfc #(
   // MEMORY BIST
   logic        mbist_start_req;
   logic        mbist_abort_req;
-  logic        mbist_busy;
   logic        mbist_done;
   logic [13:0] mbist_fail;
 

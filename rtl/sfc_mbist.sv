@@ -166,9 +166,15 @@ module sfc_mbist (
       end
     endcase
 
+    // A reset sends every state through the exit, the one sequence that is
+    // safe from any of them, and holds the pixel domain until the exit ends.
+    // Forcing these three also gives them a known value from power-up.
     if (rst) begin
       mbist_done <= 1'b0;
       complete <= 1'b0;
+      mbist_hold <= 1'b1;
+      mbist_busy <= 1'b0;
+      state <= DRAIN;
     end
   end
 

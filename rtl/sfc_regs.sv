@@ -27,6 +27,7 @@ module sfc_regs (
   input  logic                clk_px,
   input  logic                rst_px_n,     // raw pin
   input  logic                mbist_hold,   // clk_px level
+  input  logic                mbist_busy,   // clk_px level
   output logic                bus_reset,    // hresetn as seen in clk_px
 
   // TABLE-WRITE FIFO READ SIDE (clk_px)
@@ -94,6 +95,7 @@ module sfc_regs (
   logic [4:0] read_gray;    // FIFO read pointer, clk_px
   logic pixel_run_sync;
   logic mbist_hold_sync;
+  logic mbist_busy_sync;
   logic commit_ack_sync;
   logic [4:0] read_gray_bus;
 
@@ -111,6 +113,13 @@ module sfc_regs (
     .rst_n (hresetn),
     .d     (mbist_hold),
     .q     (mbist_hold_sync)
+  );
+
+  sfc_sync u_mbist_busy_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_busy),
+    .q     (mbist_busy_sync)
   );
 
   sfc_sync u_commit_ack_sync (
@@ -312,8 +321,9 @@ module sfc_regs (
         commit_req <= 1'b1;
       end
 
-      // Set for the whole test, so a clear written during it does not hide it
-      if (mbist_hold_sync) begin
+      // Set for the whole test, so a clear written during it does not hide
+      // it. The hold alone would also set it after every pixel reset.
+      if (mbist_busy_sync) begin
         tables_invalid <= 1'b1;
       end else if (write_enable[WORD_STATUS] && ahb_hwdata[1]) begin
         tables_invalid <= 1'b0;
