@@ -8,11 +8,12 @@ export FLOW_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan scan grid place cts cases model bench clean picture ir
+.PHONY: all synth floorplan scan grid place cts groute droute eco final cases model bench clean picture ir
 FORCE:
 all: place
 
@@ -37,6 +38,14 @@ $(BUILD)/stamps/place: flow/place.tcl flow/stitch.tcl flow/config.tcl $(SDC) FOR
 	$(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl $(SDC) FORCE
 	$(stamp)
+$(BUILD)/stamps/groute: flow/route.tcl FORCE
+	$(stamp)
+$(BUILD)/stamps/droute: flow/droute.tcl FORCE
+	$(stamp)
+$(BUILD)/stamps/eco: flow/eco.tcl FORCE
+	$(stamp)
+$(BUILD)/stamps/final: flow/finish.tcl flow/views.tcl flow/gds.py FORCE
+	$(stamp)
 
 # STAGES
 $(BUILD)/synth/sfc.v: $(BUILD)/stamps/synth
@@ -59,12 +68,35 @@ $(BUILD)/place.odb: $(BUILD)/grid.odb $(BUILD)/stamps/place
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -20 $(BUILD)/logs/cts.log; exit 1)
 
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
+	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/groute.log 2>&1 || (tail -20 $(BUILD)/logs/groute.log; exit 1)
+
+$(BUILD)/routed.odb: $(BUILD)/groute.odb $(BUILD)/stamps/droute
+	$(OPENROAD) flow/droute.tcl > $(BUILD)/logs/droute.log 2>&1 || (tail -20 $(BUILD)/logs/droute.log; exit 1)
+
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/stamps/eco
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+
+# Hand-off views: database, DEF, netlists, abstract, parasitics, a timing
+# model for each corner (one session each) and the merged GDS.
+$(BUILD)/final/sfc.gds: $(BUILD)/eco.odb $(BUILD)/stamps/final
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || (tail -20 $(BUILD)/logs/finish.log; exit 1)
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || (tail -20 $(BUILD)/logs/views_$$corner.log; exit 1); \
+	done
+	$(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+	cp constraints/*.sdc $(BUILD)/final/
+
 synth: $(BUILD)/synth/sfc.v
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 grid: $(BUILD)/grid.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final/sfc.gds
 
 # VERIFICATION
 cases:
@@ -125,3 +157,47 @@ picture: $(BUILD)/place.odb
 ir: $(BUILD)/place.odb
 	$(OPENROAD) flow/ir.tcl > $(BUILD)/logs/ir.log 2>&1 || (tail -20 $(BUILD)/logs/ir.log; exit 1)
 	grep -A8 "IR report" $(BUILD)/logs/ir.log
+
+# SIGN-OFF
+# The flow to GDS, the sign-off command with every group, and our own checks
+# of what the command does not measure. make -k runs every step after a
+# failure too, and the exit status tells whether any failed.
+SIGNOFF_OUT := build/signoff/sfc
+
+.PHONY: signoff signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
+signoff: final
+	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline
+
+signoff-run:
+	signoff run signoff/sfc.toml -j 8
+
+check-scan-shift:
+	$(PYTHON) checks/scan_shift.py $(BUILD)/final/sfc.v $(BUILD)/scan_chains.txt
+
+check-reset-x:
+	$(PYTHON) checks/reset_x.py $(BUILD)/synth/sfc.v $(BUILD)/final/sfc.v
+
+check-em:
+	$(PYTHON) checks/em.py $(SIGNOFF_OUT) $(BUILD)/final/sfc.odb
+
+check-topmetal2:
+	$(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/final/sfc.gds
+
+check-outline:
+	DB=$(BUILD)/final/sfc.odb $(OPENROAD) flow/check_targets.tcl
+
+# Each own check once on a bad input that a script derives from a good one;
+# every command must fail.
+checks-bad:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) tests/cases/checks/break_scan_chain.py $(BUILD)/final/sfc.v $(BUILD)/scan_chains.txt $(BUILD)/checks/broken_chain.v
+	! $(PYTHON) checks/scan_shift.py $(BUILD)/checks/broken_chain.v $(BUILD)/scan_chains.txt --work $(BUILD)/checks/scan_shift_bad
+	$(PYTHON) tests/cases/checks/drop_reset.py $(BUILD)/synth/sfc.v $(BUILD)/checks/no_reset.v
+	! $(PYTHON) checks/reset_x.py $(BUILD)/checks/no_reset.v
+	$(PYTHON) tests/cases/checks/em_overload.py $(SIGNOFF_OUT) $(BUILD)/checks/em_overload > $(BUILD)/checks/em_overload.txt
+	! $(PYTHON) checks/em.py $(BUILD)/checks/em_overload $(BUILD)/final/sfc.odb > $(BUILD)/checks/em_overload.log
+	grep -qF -f $(BUILD)/checks/em_overload.txt $(BUILD)/checks/em_overload.log
+	$(PYTHON_EXE) tests/cases/checks/topmetal2_box.py $(BUILD)/checks/topmetal2_box.gds
+	! $(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/checks/topmetal2_box.gds
+	DB=$(BUILD)/final/sfc.odb OUT=$(BUILD)/checks/broken_floorplan.odb $(OPENROAD) tests/cases/targets/break_floorplan.tcl > /dev/null
+	! DB=$(BUILD)/checks/broken_floorplan.odb $(OPENROAD) flow/check_targets.tcl

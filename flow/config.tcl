@@ -80,10 +80,13 @@ proc set_wire_parasitics {} {
 # since it is static in every mode. Sign-off times each mode with its own SDC.
 # Its delays count from the mean clock arrival like every other port, or
 # after the tree every scan enable pin shows a false hold miss of the whole
-# insertion delay (run 9).
+# insertion delay (run 9). Its setup is not checked here: the enable settles
+# over the cycles of a 20 MHz shift, which the shift mode times at sign-off,
+# and against clk_px its tree to 10,000 pins only held back the repair.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set outside [at_mean_arrival clk_px]
   set_input_delay {*}$outside -max 3.75 [get_ports scan_en]
   set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -10,15 +10,78 @@ set_thread_count $threads
 set_dont_use $dont_use
 set_routing_layers -signal $signal_bottom-$signal_top
 
+# CLOCK GATE CLONES
+# A clock gate with more than 64 registers is split into clones, one for each
+# group of at most 32 neighbouring registers within a 100 um tile, so that
+# every gated branch is about as deep as a window slice's or a capture
+# register row's. Left whole, the plane writer's two gates of 1,300 registers
+# grew deep trees of their own, which the tree builder could only match by
+# padding the other branches with delay buffers (run 9: 1.2 ns of spread at
+# slow). Clones share the enable and scan enable nets, which are buffered
+# again below.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_limit 64
+set gate_group 32
+set tile [expr {100 * [$block getDbUnitsPerMicron]}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[llength [$gated getITerms]] <= $gate_limit + 1} continue
+  set tiles [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" [list $y $x $iterm]
+  }
+  set groups {}
+  dict for {key sinks} $tiles {
+    set sinks [lsort -integer -index 1 $sinks]
+    set sinks [lsort -integer -index 0 $sinks]
+    set count [expr {([llength $sinks] + $gate_group - 1) / $gate_group}]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * [llength $sinks] / $count}]
+      set last [expr {($part + 1) * [llength $sinks] / $count - 1}]
+      lappend groups [lrange $sinks $first $last]
+    }
+  }
+  if {[llength $groups] < 2} continue
+
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_clone_$clones"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink y x iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gates: $clones clones added"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # CLOCK TREES
-# The kit's fanout limit of 8 binds the tree too, so leaves take at most eight
-# sinks. The macros hang on the register tree with no early clock, since the
-# TABLE address loop must see the same clock at both ends. Levels are balanced
-# so that gated branches (window slices, staging banks, capture registers)
-# land near the free ones.
+# The kit's fanout limit of 8 binds the tree too, so leaves take at most
+# eight sinks. The gates and the macros form the tree builder's macro tree,
+# which is clustered as tightly as the registers.
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -30,8 +93,9 @@ read_sdc constraints/func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_latency > $build/reports/cts_latency.txt
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -15,9 +15,56 @@ set_dont_use $dont_use
 # checked with the cells after legalization.
 foreach net {VDD VSS} { check_power_grid -net $net }
 
+# MAPPER LOOP REGIONS
+# Each colour's table loop runs from the table's capture registers back to
+# its address pins in two cycles (DR-10). The macros block Metal1 to Metal4
+# and Metal5 runs across, so a loop placed in another strip detours round the
+# macro column: in run 13 lane R's loop sat in the ERRORS strip, 700 um from
+# its table and 3.8 ns late at global route. The loop cells are held in the
+# strip that their table faces, TABLE_R and TABLE_G in the lower one and
+# TABLE_B in the next, reaching 100 um into the centre. The regions guide
+# global placement only and are removed after it, so that tie cells and
+# repair buffers may still be legalized inside the strips.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach {lower upper tables} {table_r table_g {table_r table_g} table_b errors {table_b}} {
+  set lower_box [[$block findInst u_${lower}.u_sram] getBBox]
+  set upper_box [[$block findInst u_${upper}.u_sram] getBBox]
+  set region [odb::dbRegion_create $block "strip_$lower"]
+  $region setRegionType INCLUSIVE
+  # Two rows clear of the macros, which the placer would otherwise count
+  # into the region and then diverge
+  set clear [expr {round(2 * 3.78 * $dbu)}]
+  odb::dbBox_create $region [$core xMin] [expr {[$lower_box yMax] + $clear}] \
+    [expr {[$lower_box xMax] + 100 * $dbu}] [expr {[$upper_box yMin] - $clear}]
+  set group [odb::dbGroup_create $region "strip_$lower"]
+  set members 0
+  foreach table $tables {
+    set capture [get_fanout -from [get_pins u_${table}.u_sram/A_DOUT*] -only_cells -trace_arcs timing -levels 1]
+    set from_capture [get_fanout -from [get_pins -of_objects $capture -filter "direction==output"] -only_cells -trace_arcs timing]
+    set to_address [dict create]
+    foreach cell [get_fanin -to [get_pins u_${table}.u_sram/A_ADDR*] -only_cells -trace_arcs timing] {
+      dict set to_address [get_full_name $cell] 1
+    }
+    foreach cell $from_capture {
+      if {![dict exists $to_address [get_full_name $cell]]} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region strip_$lower: $members loop cells"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_bottom-$signal_top
-global_placement -density 0.62 -pad_left 1 -pad_right 1
+# Timing-driven, so that nets on the TABLE address loop stay short: without
+# it, one gate of that loop drove 0.1 pF of wire to the macro pin (run 12).
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # SCAN CHAINS
 source flow/stitch.tcl
@@ -52,7 +99,7 @@ proc share_ties {master_name port fanout} {
   set group 0
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
     set members [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set net [odb::dbNet_create $block "tie_${master_name}_$group"]
+    set net [odb::dbNet_create $block "tie_${master_name}_${group}_net"]
     set tie [odb::dbInst_create $block $master "tie_${master_name}_$group"]
     [$tie findITerm $port] connect $net
     foreach member $members { [lindex $member 2] connect $net }
@@ -68,8 +115,10 @@ share_ties [lindex $tie_low 0] [lindex $tie_low 1] 8
 write_db $build/global.odb
 
 # REPAIR AND LEGALIZE
+# Wires longer than 400 um get a buffer. A macro column is 784 um wide, and
+# an unbuffered net along it is slow enough to fail setup at the macro pins.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 400
 detailed_placement
 
 # TIMING REPAIR

@@ -12,22 +12,43 @@ set_thread_count $threads
 set_dont_use $dont_use
 
 # GLOBAL ROUTE
-# Signals use Metal2 to Metal5. Metal2 is held back the most, since crowding
-# it slows detailed routing, and Metal5 shares its tracks with the grid.
+# Signals use Metal2 to Metal5 and the clock trees Metal3 to Metal5. Metal2 is
+# held back the most, since crowding it slows detailed routing, and Metal5
+# shares its tracks with the grid.
 set_routing_layers -signal $signal_bottom-$signal_top -clock Metal3-$signal_top
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# TIMING WITH GLOBAL ROUTES
 estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# ANTENNAS
+# Diodes go in before the filler, and each round routes the touched nets again.
+repair_antennas -iterations 5 -ratio_margin 10
+check_antennas -report_file $build/reports/groute_antennas.txt
+
+# FILLER
+# Plain fill cells only, placed before detailed routing: the decap cells break
+# the kit's Metal1 spacing next to some neighbours.
+filler_placement $fill_cells
+check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 > $build/reports/route_setup.txt
-report_checks -path_delay min -group_path_count 20 > $build/reports/route_hold.txt
-report_wns > $build/reports/route_summary.txt
-report_tns >> $build/reports/route_summary.txt
-report_worst_slack -min >> $build/reports/route_summary.txt
+report_checks -path_delay max -group_path_count 20 > $build/reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 20 > $build/reports/groute_hold.txt
+report_wns > $build/reports/groute_summary.txt
+report_tns >> $build/reports/groute_summary.txt
+report_worst_slack -min >> $build/reports/groute_summary.txt
+report_design_area >> $build/reports/groute_summary.txt
 
 write_db $build/groute.odb

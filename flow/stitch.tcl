@@ -108,8 +108,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # next clock tree samples a bit held for half a cycle.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
-      set held [odb::dbNet_create $block "scan_lockup_$lockups"]
-      set high [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
+      set held [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+      set high [odb::dbNet_create $block "scan_lockup_tie_${lockups}_high"]
       [$latch findITerm D] connect $source
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm Q] connect $held
@@ -128,10 +128,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_rank $rank
   }
 
-  # The scan output leaves its tie and takes the chain's last flop
+  # The scan output takes the chain's last flop. The buffer that tied it low
+  # in the netlist goes with its net, or the written netlist has two drivers.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
   $port disconnect
   $port connect [output_net $previous]
+  if {$tied ne "NULL"} {
+    set drivers {}
+    foreach iterm [$tied getITerms] {
+      if {![$iterm isOutputSignal]} { error "scan_out\[$chain\] net has a load [[$iterm getInst] getName]" }
+      lappend drivers [$iterm getInst]
+    }
+    foreach driver $drivers { odb::dbInst_destroy $driver }
+    odb::dbNet_destroy $tied
+  }
 
   puts $report "Scan chain 'chain_$chain' has [llength $members] cells ([llength $members] bits)"
 }

@@ -87,3 +87,25 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# POWER AND DROP
+# The workload run gives the activity. Each rail is fed only at its five
+# TopMetal1 taps, three on the north edge and two on the south, at the centre
+# of each tap pin.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [
+  ["TopMetal1", 262.32, 2028.58],
+  ["TopMetal1", 1115.76, 2028.58],
+  ["TopMetal1", 1969.20, 2028.58],
+  ["TopMetal1", 1009.08, 16.40],
+  ["TopMetal1", 2289.24, 16.40],
+]
+sources.VSS = [
+  ["TopMetal1", 689.04, 2028.58],
+  ["TopMetal1", 1542.48, 2028.58],
+  ["TopMetal1", 2395.92, 2028.58],
+  ["TopMetal1", 369.00, 16.40],
+  ["TopMetal1", 1649.16, 16.40],
+]
