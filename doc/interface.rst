@@ -35,7 +35,7 @@ px_valid      in     1      clk_px   pixel on px_data
 px_ready      out    1      clk_px   block takes a pixel in this cycle
 px_data       in     24     clk_px   R in 23:16, G in 15:8, B in 7:0
 px_sof        in     1      clk_px   first pixel of a frame (read at column 0)
-px_eol        in     1      clk_px   last pixel of a line (read at column 1023)
+px_eol        in     1      clk_px   last pixel of a line (not read: a line ends at column 1023)
 px_eof        in     1      clk_px   last pixel of a frame (read at column 1023)
 mv_valid      in     1      clk_px   vector on mv_data
 mv_ready      out    1      clk_px   block takes a vector in this cycle

@@ -22,9 +22,8 @@ length is set by the markers alone.
 - ``px_sof`` starts a frame when no frame is open, on whatever pixel it comes
   with, and that pixel becomes column 0 of line 0. Inside a frame it is
   ignored.
-- ``px_eol`` and ``px_eof`` are read only with the 1024th pixel of a line
-  (column 1023). The line ends there whatever ``px_eol`` says. ``px_eof``
-  with that pixel ends the frame.
+- A line always ends with its 1024th pixel (column 1023), so ``px_eol`` is
+  not read. ``px_eof`` is read only with that pixel, and ends the frame.
 - Pixels that arrive while no frame is open and without ``px_sof`` are accepted
   and discarded.
 - A frame that reaches 768 lines without ``px_eof`` ends there as if the last

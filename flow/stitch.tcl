@@ -63,11 +63,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops $first [expr {$first + $length - 1}]]
   incr first $length
 
-  # No chain may end on a synchroniser's first stage, whose output is
-  # metastable in functional mode, so such a flop moves one place up.
-  set last [expr {[llength $members] - 1}]
-  if {[string match *sync*.stage* [[lindex $members $last 3] getName]]} {
-    set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+  # A synchroniser's first stage may feed only its second stage and scan
+  # muxes, so it neither ends a chain nor stands before a lockup latch. Such
+  # a flop moves one place up, behind a flop of its own clock.
+  for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+    set member [lindex $members $index]
+    if {![string match *sync*.stage* [[lindex $member 3] getName]]} continue
+    set next [lindex $members [expr {$index + 1}]]
+    if {$next ne "" && [lindex $next 0] == [lindex $member 0]} continue
+    set before [lindex $members [expr {$index - 1}]]
+    if {[lindex $before 0] != [lindex $member 0]} { error "[[lindex $member 3] getName] has no flop of its clock before it" }
+    set members [lreplace $members [expr {$index - 1}] $index $member $before]
   }
   lappend chains $members
 }

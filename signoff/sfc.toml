@@ -109,3 +109,47 @@ sources.VSS = [
   ["TopMetal1", 369.00, 16.40],
   ["TopMetal1", 1649.16, 16.40],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "px_eol"]
+reason = "a slave of 32-bit words with no wait states needs neither the byte address, the burst type, the protection bits nor the NONSEQ/SEQ distinction; a line ends at its 1024th pixel whatever px_eol says (the specification, section Picture geometry)"
+
+# CROSSINGS
+# The first entry takes every crossing into scan_out, whose launch clock is
+# that of the chain's last flop.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries scan data only in shift mode, where all clocks come from one source; in functional mode it is a don't-care timed against clk_px"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_px_n"]
+reason = "the pixel reset pin, synchronised on both edges in clk_px and into hclk for the bus's view of the pixel domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.bus_alive"]
+reason = "hresetn as an hclk flop holds it, synchronised into clk_px for the table FIFO's read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_budget.commit_ack", "u_regs.commit_req", "u_mbist.mbist_busy", "u_mbist.mbist_done", "u_mbist.mbist_hold", "u_mbist.g_narrow[*].u_collar.fail", "u_mbist.g_wide[*].u_collar.fail", "u_regs.read_gray", "u_regs.read_pointer[4]", "u_regs.write_gray", "u_tap.mbist_abort_req", "u_tap.mbist_start_req"]
+reason = "single-bit levels and Gray-coded FIFO pointers, each through a two-flop synchroniser; the top bit of the read pointer is its own Gray bit, and synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_fifo[*].entry_value"]
+reason = "a FIFO entry is read only after the synchronised write pointer shows it written, and is not written again until the synchronised read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.set_frame_time", "u_regs.set_line_time", "u_regs.set_thresholds", "u_regs.g_sustain[*].sustain", "u_regs.set_counts", "u_regs.g_centers_page[*].g_word[*].word_value"]
+reason = "the settings set is copied at a frame end only while the synchronised commit request is high, and writes to it get ERROR from the request until its acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.bus_run_delay[2]"]
+reason = "releases the settings registers' reset only after clk_px has seen hresetn; the hclk side takes no write while hresetn is low, and the release is timed by the crossing bound"
