@@ -4,6 +4,7 @@ BUILD ?= build/sfc
 export BUILD
 export TMPDIR ?= /tmp
 export FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 14
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
@@ -72,10 +73,10 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(BUILD)/stamps/groute
 	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/groute.log 2>&1 || (tail -20 $(BUILD)/logs/groute.log; exit 1)
 
 $(BUILD)/routed.odb: $(BUILD)/groute.odb $(BUILD)/stamps/droute
-	$(OPENROAD) flow/droute.tcl > $(BUILD)/logs/droute.log 2>&1 || (tail -20 $(BUILD)/logs/droute.log; exit 1)
+	FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl > $(BUILD)/logs/droute.log 2>&1 || (tail -20 $(BUILD)/logs/droute.log; exit 1)
 
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/stamps/eco
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+	FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 
 # Hand-off views: database, DEF, netlists, abstract, parasitics, a timing
 # model for each corner (one session each) and the merged GDS.
@@ -148,10 +149,11 @@ ci-targets:
 	$(OPENROAD) flow/check_targets.tcl
 
 # PICTURE
-# The committed runs/place.png is made by this target.
-picture: $(BUILD)/place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	convert $(BUILD)/reports/place.png -resize 560x -colors 48 PNG8:runs/place.png
+# The committed runs/layout.png is made by this target from the final
+# database.
+picture: $(BUILD)/final/sfc.gds
+	PICTURE_STAGE=final/sfc QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/reports/sfc.png -resize 560x -colors 48 PNG8:runs/layout.png
 
 # STATIC DROP AT PLACEMENT
 ir: $(BUILD)/place.odb

@@ -8,8 +8,10 @@ fabric clock for registers and table loads, and an IEEE 1149.1 TAP for memory
 BIST. This note gives what is seen at those ports. The function behind them and
 the numbers that go with it are in the specification, which we cite by section.
 
-Every port is registered at its pin. The one exception is the AHB slave, whose
-inputs pass one level of decode before their register.
+Every port is registered at its pin, behind one buffer that the layout puts
+at the pin. The exceptions are the AHB slave, whose inputs pass one level of
+decode before their register, and ``px_ready`` and ``mv_ready``, which pass
+one gate that masks them during a pixel reset.
 
 Clocks and resets
 -----------------

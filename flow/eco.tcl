@@ -22,18 +22,31 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack
 
 # REPAIR ROUND
 # Only new and resized cells may move, so the placed cells are locked while
-# the filler makes room, and wires are redone only on the nets that changed.
+# they are legalized. A net whose pins changed loses its wires and is routed
+# again; the others keep theirs.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set names {}
+    foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 if {$setup_slack < 0 || $hold_slack < 0.02} {
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set pins_before [net_pins $block]
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin 0.05
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -41,6 +54,26 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  set changed [dict create]
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    dict set changed $name 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] 1 }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets routed again"
   global_route -end_incremental
   filler_placement $fill_cells
   global_connect

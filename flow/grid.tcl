@@ -28,7 +28,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 52.92 -offset 5.67 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail climbs to a strap through a stack four cuts wide. A stack as wide
+# as the 20 um strap blocked Metal2 and Metal4 across every row boundary
+# under 44% of the core, and left 1,500 shorts the router could not clear
+# (run 15). The rail current at one stack is tens of microamperes.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID

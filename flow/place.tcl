@@ -71,6 +71,14 @@ source flow/stitch.tcl
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 puts "check_setup: unconstrained endpoints checked"
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, after stitching since
+# the scan outputs move then. buffer_ports passes over inputs under case
+# analysis, so scan_mode is freed for it.
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_mode]
+
 # TIE CELLS
 # Every flop has a reset pin, so each resetless or synchronously reset flop
 # holds RESET_B with a tie cell. Synthesis leaves one tie of each kind, and
@@ -115,10 +123,11 @@ share_ties [lindex $tie_low 0] [lindex $tie_low 1] 8
 write_db $build/global.odb
 
 # REPAIR AND LEGALIZE
-# Wires longer than 400 um get a buffer. A macro column is 784 um wide, and
-# an unbuffered net along it is slow enough to fail setup at the macro pins.
+# Wires longer than 800 um get a buffer, about the width of a macro column.
+# At 400 um the stage added 4,400 buffers (run 15), most on nets that met
+# timing anyway.
 estimate_parasitics -placement
-repair_design -max_wire_length 400
+repair_design -max_wire_length 800
 detailed_placement
 
 # TIMING REPAIR
