@@ -130,6 +130,11 @@ from = ["rst_px_n"]
 reason = "the pixel reset pin, synchronised on both edges in clk_px and into hclk for the bus's view of the pixel domain"
 
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously and must rise while tms is high, so the controller stays in Test-Logic-Reset at the first tck edges after the release; its recovery and removal are timed from the falling edge of tck"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_regs.bus_alive"]
 reason = "hresetn as an hclk flop holds it, synchronised into clk_px for the table FIFO's read side"
