@@ -6,7 +6,11 @@ who had no part in it, together with the requirements and nothing else. They
 worked concrete cases through it and reported only faults that they could show
 with a failing case (DR-1 to DR-11). A second review of the reset, commit and
 flush rules, made the same way, found five more (R2-1 to R2-5). Each finding
-was fixed in the architecture and in the specification.
+was fixed in the architecture and in the specification. A third review, of the
+changes made while taking the design to layout (clock gate clones, the MBIST
+engine's reset, the placement of the table loops and port buffers, and the
+narrower rail stacks), found four more (R3-1 to R3-4), which are open where
+the table says so.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -170,3 +174,39 @@ are kept with the runs.
      - The flush starts only when its plane-buffer half is free.
      - ``backpressure`` (a 900-cycle ``pw_ready`` stall that ends after
        ``px_eof``)
+   * - R3-1 MBIST start meeting a pixel reset
+     - A start shifted into MBIST_CTRL while ``rst_px_n`` is low, or taken by
+       the engine up to six cycles before the reset, leaves the TAP's request
+       high, since the TAP drops it only when it sees busy. The engine needs
+       the request low once before it starts again, so every later start is
+       ignored until MBIST_CTRL is written with bit 0 low or the TAP passes
+       Test-Logic-Reset.
+     - minor
+     - Open. The TAP should end the request a fixed number of ``tck`` cycles
+       after Update-DR, and the interface should say that a start meeting a
+       pixel reset is dropped and must be written again.
+     - Planned: a bench case with a start during the reset and a sweep of the
+       reset over the first cycles of a test.
+   * - R3-2 TABLES_INVALID clear during a pixel reset that ended a test
+     - A pixel reset during a test drops busy at once while the hold stays
+       high, so a clear of TABLES_INVALID written during the reset takes
+       effect while MBIST_ACTIVE still reads 1, against the interface.
+     - minor
+     - Open. The bus side should refuse the clear while its copy of the hold
+       is high.
+     - Planned: a bench case that clears the bit during such a reset.
+   * - R3-3 Original clock gate left away from its group
+     - The clone step gives the first group of registers to the original
+       gate but leaves the gate where global placement put it. The MBIST
+       collars' gate drives one collar up to a millimetre away, so that
+       branch grows deeper than the others.
+     - minor
+     - Open. The original gate moves to its group's centroid like the clones.
+     - Planned: the clock tree stage reports each gate's distance to its
+       registers.
+   * - R3-4 Port note in the interface
+     - The interface said every port is registered behind a buffer, which is
+       not true of the clock, reset and scan control pins.
+     - minor
+     - The interface now names data and handshake ports only.
+     - Reading of the interface.

@@ -8,10 +8,12 @@ fabric clock for registers and table loads, and an IEEE 1149.1 TAP for memory
 BIST. This note gives what is seen at those ports. The function behind them and
 the numbers that go with it are in the specification, which we cite by section.
 
-Every port is registered at its pin, behind one buffer that the layout puts
-at the pin. The exceptions are the AHB slave, whose inputs pass one level of
-decode before their register, and ``px_ready`` and ``mv_ready``, which pass
-one gate that masks them during a pixel reset.
+Every data and handshake port is registered at its pin, behind one buffer
+that the layout puts at the pin. The exceptions are the AHB slave, whose
+inputs pass one level of decode before their register, and ``px_ready`` and
+``mv_ready``, which pass one gate that masks them during a pixel reset. The
+clock pins feed their trees directly, and the reset and scan control pins
+reach their synchronisers and buffer trees through a buffer.
 
 Clocks and resets
 -----------------
