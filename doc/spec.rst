@@ -417,7 +417,8 @@ to VDD.
 =============  ==============================================================
 layer          use
 =============  ==============================================================
-Metal1         cell rails, fed by via stacks straight up to TopMetal1
+Metal1         cell rails, fed by via stacks straight up to TopMetal1, four
+               cuts wide so that Metal2 to Metal4 stay open for signals
 Metal5         2 um straps every 52.92 um between two rails, so that they
                never block a rail's via stack, and 2.2 um straps every
                20.16 um over the macros to reach their Metal4 supply pins

@@ -16,32 +16,21 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_wns > $build/reports/eco_before.txt
 report_tns >> $build/reports/eco_before.txt
 report_worst_slack -min >> $build/reports/eco_before.txt
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # REPAIR ROUND
 # Only new and resized cells may move, so the placed cells are locked while
-# they are legalized. A net whose pins changed loses its wires and is routed
-# again; the others keep theirs.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set names {}
-    foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
+# they are legalized. The round then routes the whole block again from its
+# global route: an incremental route left a diagonal wire on a port net that
+# the detailed router refused (run 17).
 if {$setup_slack < 0 || $hold_slack < 0.02} {
+  set_wire_parasitics
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  set pins_before [net_pins $block]
   remove_fillers
-  global_route -start_incremental
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin 0.05
   foreach inst [$block getInsts] {
@@ -54,34 +43,36 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
-  set changed [dict create]
-  dict for {name pins} [net_pins $block] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    dict set changed $name 1
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getName] 1 }
-    }
-  }
-  set rerouted 0
-  foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
   }
-  puts "eco: $rerouted nets routed again"
-  global_route -end_incremental
+  set_routing_layers -signal $signal_bottom-$signal_top -clock Metal3-$signal_top
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  global_route -congestion_report_file $build/reports/congestion_eco.rpt
   filler_placement $fill_cells
   global_connect
-  set_routing_layers -signal $signal_bottom-$signal_top -clock Metal3-$signal_top
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $build/reports/eco_antennas.txt
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
+
+# ANTENNA ROUNDS
+# Each round puts diodes on the nets still in violation and routes again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $build/reports/eco_antennas.txt]
+  puts "eco: antenna round $round, $violations nets in violation"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 > $build/reports/eco_setup.txt

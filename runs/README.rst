@@ -120,6 +120,67 @@ otherwise. A dash means the stage was not reached.
      - 870,126 (cells)
      - 31,504 and 14 macros
 
+   * - 11
+     - 51bc8de (final core size, earlier margins and tracks)
+     - placement
+     - -0.20
+     - -1.47
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 12
+     - 51bc8de
+     - placement at the final outline
+     - -0.82
+     - -1.16
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,539 and 14 macros
+   * - 13
+     - 51bc8de with trial placement and tree scripts
+     - timing-driven placement, gate clones, global route
+     - -0.03 (tree), -0.19 (route)
+     - -0.03, \-
+     - +0.02
+     - 0
+     - \-
+     - \-
+     - \-
+   * - 14
+     - e4b64e9
+     - placement with the table loops held in their strips
+     - -0.08
+     - -0.81
+     - \-
+     - \-
+     - \-
+     - 907,588 (cells)
+     - 34,174 and 14 macros
+   * - 15
+     - 7318508
+     - detailed route, stopped at 1,766 violations
+     - -0.01 (route)
+     - -0.02
+     - -0.02
+     - 0
+     - 1,766 (iteration 9)
+     - \-
+     - 39,910 and 14 macros
+   * - 17
+     - 459607a
+     - see below
+     - see below
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+
 Records
 -------
 
@@ -136,3 +197,7 @@ Records
 - ``r09-clock-tree-scan-hold.rst``: runs 9 and 10, hold on the shift paths,
   a global route that exposed the merged MBIST collar registers, and the
   placement with them kept apart.
+- ``r11-clock-gate-clones.rst``: runs 11 to 14, clock gate clones, the scan
+  enable's constraints, the table loops and the faults the own checks found.
+- ``r15-first-route.rst``: runs 15 to 17, detailed routing and the width of
+  the rail stacks.

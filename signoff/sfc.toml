@@ -1,6 +1,10 @@
 include = "signoff/sfc.limits.toml"
 design = "design.json"
 
+# Tool time-outs are three times the defaults: the decks and the gate-level
+# bench take long on 40,000 cells, 14 macros and 590,000 filler cells.
+patience = 3
+
 [files]
 synth = "build/sfc/synth/sfc.v"
 odb = "build/sfc/final/sfc.odb"
