@@ -11,8 +11,17 @@ set_thread_count $threads
 set_dont_use $dont_use
 
 # EXTRACTED TIMING
+# The extraction is written and read back for each corner: left in the
+# session it annotates one corner only, and the other then times without
+# wires (run 17 read slow-corner latencies of 1.3 ns that way).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+proc extract_both {} {
+  global platform_dir build
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
+}
+extract_both
 report_wns > $build/reports/eco_before.txt
 report_tns >> $build/reports/eco_before.txt
 report_worst_slack -min >> $build/reports/eco_before.txt
@@ -33,16 +42,19 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   remove_fillers
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin 0.05
+  # Only cells that were merely PLACED are locked and released again, so
+  # the macros stay FIRM (run 17 left them PLACED).
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -57,7 +69,7 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_both
 }
 
 # ANTENNA ROUNDS
@@ -72,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_connect
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_both
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 > $build/reports/eco_setup.txt
@@ -81,6 +93,6 @@ report_wns > $build/reports/eco_summary.txt
 report_tns >> $build/reports/eco_summary.txt
 report_worst_slack -min >> $build/reports/eco_summary.txt
 report_design_area >> $build/reports/eco_summary.txt
-puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 write_db $build/eco.odb
