@@ -11,15 +11,16 @@ set_thread_count $threads
 set_dont_use $dont_use
 
 # EXTRACTED TIMING
-# The extraction is written and read back for each corner: left in the
-# session it annotates one corner only, and the other then times without
-# wires (run 17 read slow-corner latencies of 1.3 ns that way).
+# The extraction annotates only one of the two corners, and the other times
+# without wires (slow-corner latencies of 1.3 ns in run 17). Written out and
+# read back for each corner it is right (setup -1.07 ns and hold -0.12 ns on
+# run 17's routed database), but repair_timing then stops with signal 11.
+# Until the round is split into one session a corner, it repairs from the
+# single annotation, and sign-off's own extraction is the measure.
 define_process_corner -ext_model_index 0 X
 proc extract_both {} {
-  global platform_dir build
+  global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
 }
 extract_both
 report_wns > $build/reports/eco_before.txt
