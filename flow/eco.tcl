@@ -1,7 +1,11 @@
 source flow/config.tcl
 set build $::env(BUILD)
 
-read_views {slow fast}
+# One corner, the slow one: the extraction annotates a single corner, and
+# with two loaded the second timed without wires. Hold at the macro inputs,
+# the largest hold in the design, is also worst at slow. Sign-off times the
+# fast corner.
+read_views slow
 read_db $build/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -11,18 +15,9 @@ set_thread_count $threads
 set_dont_use $dont_use
 
 # EXTRACTED TIMING
-# The extraction annotates only one of the two corners, and the other times
-# without wires (slow-corner latencies of 1.3 ns in run 17). Written out and
-# read back for each corner it is right (setup -1.07 ns and hold -0.12 ns on
-# run 17's routed database), but repair_timing then stops with signal 11.
-# Until the round is split into one session a corner, it repairs from the
-# single annotation, and sign-off's own extraction is the measure.
 define_process_corner -ext_model_index 0 X
-proc extract_both {} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
-extract_both
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set changed 0
 report_wns > $build/reports/eco_before.txt
 report_tns >> $build/reports/eco_before.txt
 report_worst_slack -min >> $build/reports/eco_before.txt
@@ -36,11 +31,13 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack
 # global route: an incremental route left a diagonal wire on a port net that
 # the detailed router refused (run 17).
 if {$setup_slack < 0 || $hold_slack < 0.02} {
+  set changed 1
   set_wire_parasitics
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
+  repair_design
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin 0.05
   # Only cells that were merely PLACED are locked and released again, so
@@ -70,7 +67,6 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-  extract_both
 }
 
 # ANTENNA ROUNDS
@@ -79,13 +75,23 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $build/reports/eco_antennas.txt]
   puts "eco: antenna round $round, $violations nets in violation"
   if {$violations == 0} break
+  set changed 1
   remove_fillers
   repair_antennas -iterations 1 -ratio_margin 10
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
-extract_both
+
+# The database is written before the last extraction, which drops the
+# router's patches (run 17 lost 9,757 of them that way, all min-area). With
+# nothing changed the routed database goes on as it is.
+if {$changed} {
+  write_db $build/eco.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  file copy -force $build/routed.odb $build/eco.odb
+}
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 > $build/reports/eco_setup.txt
@@ -95,5 +101,3 @@ report_tns >> $build/reports/eco_summary.txt
 report_worst_slack -min >> $build/reports/eco_summary.txt
 report_design_area >> $build/reports/eco_summary.txt
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-write_db $build/eco.odb
