@@ -201,5 +201,5 @@ checks-bad:
 	grep -qF -f $(BUILD)/checks/em_overload.txt $(BUILD)/checks/em_overload.log
 	$(PYTHON_EXE) tests/cases/checks/topmetal2_box.py $(BUILD)/checks/topmetal2_box.gds
 	! $(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/checks/topmetal2_box.gds
-	DB=$(BUILD)/final/sfc.odb OUT=$(BUILD)/checks/broken_floorplan.odb $(OPENROAD) tests/cases/targets/break_floorplan.tcl > /dev/null
+	DB=$(BUILD)/place.odb OUT=$(BUILD)/checks/broken_floorplan.odb $(OPENROAD) tests/cases/targets/break_floorplan.tcl > /dev/null
 	! DB=$(BUILD)/checks/broken_floorplan.odb $(OPENROAD) flow/check_targets.tcl
