@@ -376,6 +376,18 @@ to another, and no chain ending on a synchroniser's first stage. In shift mode
 the tester drives ``clk_px``, ``hclk`` and ``tck`` from one 20 MHz source.
 Clock gates take ``scan_en`` on their test enable.
 
+Clock trees
+-----------
+
+Each clock has one tree from its pin, built at most eight sinks to a buffer
+(the kit's fanout limit). A clock gate with more than 64 registers is split
+in the layout into clones, one for each group of at most 32 neighbouring
+registers within a 100 um tile, so that every gated branch is about as deep
+as a window slice's; the plane writer's two staging gates (1,302 and 1,351
+registers) and the MBIST collars' gate are split this way. The clones share
+the gate's enable and test enable. The macros' clock pins sit on the same
+tree as the registers, with no early clock.
+
 Floorplan
 ---------
 

@@ -170,16 +170,36 @@ otherwise. A dash means the stage was not reached.
      - 1,766 (iteration 9)
      - \-
      - 39,910 and 14 macros
+   * - 16
+     - 459607a (port buffers only)
+     - clock tree, stopped for run 17
+     - -0.09 (tree)
+     - -0.13
+     - +0.05
+     - \-
+     - \-
+     - \-
+     - \-
    * - 17
-     - 459607a
-     - see below
-     - see below
-     - \-
-     - \-
+     - 2f54af8 (flow), 459607a to place
+     - final layout and GDS, ECO round, full sign-off
+     - -0.16 (place), -0.10 (tree), -0.07 (route), -2.11 (sign-off)
+     - -0.21, -0.20, -0.24, -17.56 (sign-off)
+     - +0.05 (tree), -0.03 (route), -0.17 func, -1.21 shift (sign-off)
      - 0
+     - 0 (router); sign-off router check 9,762
+     - 1,015,623 (cells)
+     - 39,829 and 14 macros
+   * - 18
+     - 8993cd8 (ECO and views on run 17's routed database)
+     - ECO round, views, sign-off without DRC and LVS
+     - -2.99 (sign-off)
+     - -22.16 (sign-off)
+     - -0.17 func, -1.20 shift (sign-off)
      - \-
-     - \-
-     - \-
+     - 0 (router and sign-off router check)
+     - 1,018,100 (cells)
+     - 39,982 and 14 macros
 
 Records
 -------
@@ -201,3 +221,5 @@ Records
   enable's constraints, the table loops and the faults the own checks found.
 - ``r15-first-route.rst``: runs 15 to 17, detailed routing and the width of
   the rail stacks.
+- ``r17-final-layout.rst``: runs 17 and 18, the ECO stage, the full
+  sign-off and the own checks.
