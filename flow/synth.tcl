@@ -16,6 +16,11 @@ yosys hierarchy -top sfc
 yosys proc
 yosys setattr -set keep 1 t:\$dff t:\$adff %u n:*u_collar* %i
 
+# Register arrays become plain registers here. Left as memories, a small
+# array was widened and folded into fewer, wider words, and its flops no
+# longer carried the RTL's element names.
+yosys memory_map
+
 # GENERIC SYNTHESIS
 yosys synth -top sfc -flatten -booth -run begin:fine
 yosys opt -full
