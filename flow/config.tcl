@@ -42,6 +42,14 @@ set core_height 1969.38
 set core_margin_x 48.96
 set core_margin_y 37.8
 
+# TOPMETAL1 STRAPS
+# VDD and VSS straps alternate every 45 um, centred 40 um plus a multiple of
+# 45 um from the core's left edge. The floorplan keeps every macro side edge
+# between two straps.
+set tm1_width 20.0
+set tm1_pitch 90.0
+set tm1_offset 40.0
+
 # LAYERS
 set signal_bottom Metal2
 set signal_top Metal5

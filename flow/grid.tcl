@@ -20,14 +20,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and Metal5 both run horizontally, so the rails climb straight to the
 # TopMetal1 straps through via stacks. The Metal5 straps lie midway between
 # two rails, at a pitch of 14 rows, so that they never block a rail's stack.
-set tm1_width 20.0
-set tm1_pitch 90.0
 # pdngen makes the TopMetal1 strap ends block pins first. The fork step below
 # replaces them with the five taps a rail.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 52.92 -offset 5.67 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 # Each rail climbs to a strap through a stack four cuts wide. A stack as wide
 # as the 20 um strap blocked Metal2 and Metal4 across every row boundary
 # under 44% of the core, and left 1,500 shorts the router could not clear
@@ -38,7 +36,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # MACRO GRID
 # The SRAM supply pins run upright on Metal4, so a finer Metal5 mesh
 # crosses them and climbs to the TopMetal1 straps.
-define_pdn_grid -name sram -macro -cells [list $wide_sram $narrow_sram] -grid_over_boundary
+define_pdn_grid -name sram -macro -cells [list $wide_sram $narrow_sram]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.16 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
