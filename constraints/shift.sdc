@@ -18,6 +18,19 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# FUNCTIONAL DATA ACROSS CLOCKS
+# With scan_en high every flop loads its scan input, so the functional D pins
+# capture nothing in this mode. Paths from one clock tree into another that
+# end on a D pin (the crossings of functional mode) get no hold check. Chain
+# hops between trees end on scan inputs, behind a lockup latch, and stay timed.
+foreach from {clk_px hclk tck} {
+  foreach to {clk_px hclk tck} {
+    if {$from eq $to} continue
+    set data_pins [get_pins -of_objects [all_registers -clock $to -edge_triggered] -filter "lib_pin_name == D"]
+    set_false_path -hold -from [get_clocks $from] -to $data_pins
+  }
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
