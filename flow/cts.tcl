@@ -83,6 +83,55 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# CLOCK FANOUT AND LONG BRANCHES
+# The tree builder left the hclk register tree's root driving 16 buffers and
+# hung a few registers on a branch buffer 700 um away (run 17). A clock
+# buffer with more than eight loads gets a twin of the same size that takes
+# the half of its loads to the east of their median, and long clock wires
+# are buffered afterwards.
+set clock_fanout_limit 8
+set splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set found 0
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set output [$buffer findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $clock_fanout_limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name "[$buffer getName]_split_$splits"
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    incr splits
+    incr found
+  }
+  if {$found == 0} break
+}
+puts "clock fanout: $splits buffers split"
+repair_clock_nets -max_wire_length 500
 detailed_placement
 
 # TIMING AFTER THE TREE
