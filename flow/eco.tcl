@@ -13,35 +13,53 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 set_dont_use $dont_use
-
-# EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set changed 0
-report_wns > $build/reports/eco_before.txt
-report_tns >> $build/reports/eco_before.txt
-report_worst_slack -min >> $build/reports/eco_before.txt
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set block [ord::get_db_block]
 
-# REPAIR ROUND
-# Only new and resized cells may move, so the placed cells are locked while
-# they are legalized. The round then routes the whole block again from its
-# global route: an incremental route left a diagonal wire on a port net that
-# the detailed router refused (run 17).
-if {$setup_slack < 0 || $hold_slack < 0.02} {
+# The timer sees extracted wires only once the SPEF is read back. Up to run
+# 18 this stage timed the layout without wires (+0.43 ns where sign-off
+# found -2.99 ns), so its repairs missed the long nets.
+proc extracted_timing {name} {
+  global build platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+  report_wns > $build/reports/$name.txt
+  report_tns >> $build/reports/$name.txt
+  report_worst_slack -min >> $build/reports/$name.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$name.txt
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+# REPAIR ROUNDS
+# A round repairs from the extracted layout, then routes the whole block
+# again from a new global route: an incremental route left a diagonal wire on
+# a port net that the detailed router refused (run 17). The new wires differ
+# from the old, so a second round repairs what the first route left. The
+# margins cover sign-off's slow corner, which scales the extracted
+# capacitance by 1.12. Only new and resized cells may move, so placed cells
+# are locked while they are legalized; the macros stay FIRM.
+set changed 0
+for {set round 1} {$round <= 2} {incr round} {
+  extracted_timing eco_round_$round
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [electrical_misses]
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout misses" \
+    $round $setup_slack $hold_slack $electrical]
+  set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+  if {$setup_slack >= 0.1 && $hold_slack >= 0.05 && $electrical == 0 && $antennas == 0} break
   set changed 1
-  set_wire_parasitics
-  set block [ord::get_db_block]
+
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
-  repair_design
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05
-  # Only cells that were merely PLACED are locked and released again, so
-  # the macros stay FIRM (run 17 left them PLACED).
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.1
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -53,6 +71,7 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -67,30 +86,31 @@ if {$setup_slack < 0 || $hold_slack < 0.02} {
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-}
 
-# ANTENNA ROUNDS
-# Each round puts diodes on the nets still in violation and routes again.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/eco_antennas.txt]
-  puts "eco: antenna round $round, $violations nets in violation"
-  if {$violations == 0} break
-  set changed 1
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-}
+  # ANTENNA ROUNDS
+  # Each round puts diodes on the nets still in violation and routes again.
+  for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+    set violations [check_antennas -report_file $build/reports/eco_antennas.txt]
+    puts "eco: antenna round $antenna_round, $violations nets in violation"
+    if {$violations == 0} break
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
 
-# The database is written before the last extraction, which drops the
-# router's patches (run 17 lost 9,757 of them that way, all min-area). With
-# nothing changed the routed database goes on as it is.
-if {$changed} {
+  # The database is written before the next extraction, which drops the
+  # router's patches (run 17 lost 9,757 of them that way, all min-area).
   write_db $build/eco.odb
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
+}
+
+# With nothing changed the routed database goes on as it is. After a last
+# round the layout is extracted once more for the reports.
+if {!$changed} {
   file copy -force $build/routed.odb $build/eco.odb
+} elseif {$round > 2} {
+  extracted_timing eco_after
 }
 
 # REPORTS
@@ -100,4 +120,5 @@ report_wns > $build/reports/eco_summary.txt
 report_tns >> $build/reports/eco_summary.txt
 report_worst_slack -min >> $build/reports/eco_summary.txt
 report_design_area >> $build/reports/eco_summary.txt
-puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout misses" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]

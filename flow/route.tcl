@@ -23,7 +23,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # TIMING WITH GLOBAL ROUTES
+# Long nets are buffered again from their global routes. The margins leave
+# room for the detours of detailed routing and for sign-off's slow corner,
+# which scales the extracted capacitance by 1.12 (run 17 ended with 165 slew
+# and 97 capacitance misses).
 estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 detailed_placement
