@@ -162,3 +162,8 @@ reason = "the settings set is copied at a frame end only while the synchronised 
 scheme = "other"
 from = ["u_regs.bus_run_delay[2]"]
 reason = "releases the settings registers' reset only after clk_px has seen hresetn; the hclk side takes no write while hresetn is low, and the release is timed by the crossing bound"
+
+# The kit's extra rules are left out, as a release of over 10,000 cells does.
+# On this core they ran for more than 90 minutes without finishing (run 17).
+[decks]
+extra_rules = false
