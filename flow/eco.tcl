@@ -13,6 +13,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 set_dont_use $dont_use
+set_wire_parasitics
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
 
