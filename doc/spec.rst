@@ -376,6 +376,13 @@ to another, and no chain ending on a synchroniser's first stage. In shift mode
 the tester drives ``clk_px``, ``hclk`` and ``tck`` from one 20 MHz source.
 Clock gates take ``scan_en`` on their test enable.
 
+The three trees then time against one another. With ``scan_en`` high every
+flip-flop loads its scan input, so a functional D pin captures nothing in
+shift mode, and the shift constraints drop the hold check on paths from one
+tree into another that end on a D pin. These are the functional crossings
+(about 660 pins in run 18). Chain hops between trees end on scan inputs
+behind a lockup latch and keep their hold check.
+
 Clock trees
 -----------
 
@@ -388,6 +395,12 @@ registers) and the MBIST collars' gate are split this way. The clones share
 the gate's enable and test enable. The macros' clock pins sit on the same
 tree as the registers, with no early clock.
 
+After the tree is built, a clock buffer that drives more than eight loads gets
+a twin of the same size, which takes the loads east of their median, and a
+clock wire longer than 500 um is buffered. The tree builder had left the hclk
+register tree's root with 16 loads and hung one register on a branch buffer
+700 um away.
+
 Floorplan
 ---------
 
@@ -399,8 +412,11 @@ supply forks and the tap pins; the side margins are 48.96 um.
 
 - Two columns of six 512x64 macros (784.5 um by 191.3 um) stand against the
   west and east core edges as three facing pairs. The lower macro of a pair is
-  mirrored (MX) so that both pin rows face the logic strip between them. The
-  three strips share the height that the macros leave, 272.2 um each.
+  mirrored (MX) so that both pin rows face the logic strip between them.
+  Pairs stand back to back one row (3.78 um) apart, because the SRAM's n-well
+  and Metal2 reach its outline and abutted macros break the kit's n-well and
+  Metal2 spacing along the seam. The three strips share the height that the
+  macros and the two gaps leave, 268.38 um each.
 - West, south to north: TABLE_R and TABLE_G, TABLE_B and ERRORS, LINE0 and
   LINE1. East: PLANE0 and PLANE1, PLANE2 and PLANE3, LINE2 and LINE3. Pixels
   enter beside the tables and plane words leave beside the plane buffers,
@@ -417,8 +433,18 @@ The outline gives a starting utilization of 53.0%. The frozen scan netlist
 holds 2,674,097 um2 of cells and macros (0.817 mm2 of cells after scan
 replacement, 1.857 mm2 of macros), and 53% of that needs a core of
 5.045 mm2, which at 1.3:1 is 2561 um by 1970 um before snapping to the site
-and row grid. The vector buffers stand 100 um apart, wider than the TopMetal1
-strap pitch, so that the rows between them meet a strap of each rail.
+and row grid. The vector buffers stand 123.36 um apart, wider than the
+TopMetal1 strap pitch, so that the rows between them meet a strap of each
+rail.
+
+Every macro side edge lies at least 3 um clear of the TopMetal1 straps. Under
+a strap that crosses a macro edge, the macro's Metal5 mesh and a rail's via
+stack each place a TopVia1 array, and the two arrays overlap. The straps are
+therefore centred 40 um plus a multiple of 45 um from the core's left edge,
+which clears the two column edges, and the vector buffers' position and gap
+are chosen to clear their four edges. Rows are removed 2 um beside a macro and
+2.5 um above and below it, so that no cell's n-well comes within 1.8 um of a
+macro's.
 
 Power grid
 ----------
@@ -434,7 +460,8 @@ Metal1         cell rails, fed by via stacks straight up to TopMetal1, four
 Metal5         2 um straps every 52.92 um between two rails, so that they
                never block a rail's via stack, and 2.2 um straps every
                20.16 um over the macros to reach their Metal4 supply pins
-TopMetal1      20 um vertical straps, 90 um pitch a rail, over the whole core
+TopMetal1      20 um vertical straps, 90 um pitch a rail, over the whole core,
+               the first centred 40 um from the core's left edge
 TopMetal1      forks and taps in the core margin (below)
 =============  ==============================================================
 
