@@ -48,6 +48,18 @@ foreach gate [$block getInsts] {
   }
   if {[llength $groups] < 2} continue
 
+  # The original gate keeps the first group and moves to its centroid
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $groups 0] {
+    lassign $sink y x iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [lindex $groups 0]]
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $gate setPlacementStatus PLACED
+
   foreach group [lrange $groups 1 end] {
     set name "[$gate getName]_clone_$clones"
     set clone [odb::dbInst_create $block $gate_master $name]
@@ -70,6 +82,26 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $clones clones added"
+
+# Distance from each gate to its farthest register
+set report [open $build/reports/cts_gates.txt w]
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set farthest 0
+  set sinks 0
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance > $farthest} { set farthest $distance }
+    incr sinks
+  }
+  puts $report [format "%-60s %5d sinks %8.1f um" [$gate getName] $sinks [expr {$farthest / 1000.0}]]
+}
+close $report
 detailed_placement
 estimate_parasitics -placement
 repair_design
