@@ -53,15 +53,27 @@ set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
 # BALANCED CUT
+# Every chain ends on a clk_px flop, so that each scan output is launched by
+# the clock that its port budget counts from, in shift mode as in functional
+# mode. A chain that ended in the bus domain missed output hold in shift mode
+# by 0.34 ns (run 17). The other clocks' flops fill the first chains, each
+# followed by clk_px flops.
 set total [llength $flops]
 set base [expr {$total / $chain_count}]
 set longer [expr {$total % $chain_count}]
+set pixel_flops {}
+set other_flops {}
+foreach flop $flops {
+  if {[lindex $flop 0] == 0} { lappend pixel_flops $flop } else { lappend other_flops $flop }
+}
 set chains {}
-set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $longer ? 1 : 0)}]
-  set members [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
+  set others [expr {min([llength $other_flops], $length - 1)}]
+  set members [concat [lrange $other_flops 0 [expr {$others - 1}]] \
+    [lrange $pixel_flops 0 [expr {$length - $others - 1}]]]
+  set other_flops [lrange $other_flops $others end]
+  set pixel_flops [lrange $pixel_flops [expr {$length - $others}] end]
 
   # A synchroniser's first stage may feed only its second stage and scan
   # muxes, so it neither ends a chain nor stands before a lockup latch. Such
