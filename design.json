@@ -69,6 +69,8 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_midline",
+      "+test=mbist_reset",
+      "+test=invalid_clear",
       "+test=reset_px",
       "+test=reset_bus",
       "+test=reset_tap",
