@@ -9,8 +9,7 @@ flush rules, made the same way, found five more (R2-1 to R2-5). Each finding
 was fixed in the architecture and in the specification. A third review, of the
 changes made while taking the design to layout (clock gate clones, the MBIST
 engine's reset, the placement of the table loops and port buffers, and the
-narrower rail stacks), found four more (R3-1 to R3-4), which are open where
-the table says so.
+narrower rail stacks), found four more (R3-1 to R3-4).
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -182,28 +181,33 @@ are kept with the runs.
        ignored until MBIST_CTRL is written with bit 0 low or the TAP passes
        Test-Logic-Reset.
      - minor
-     - Open. The TAP should end the request a fixed number of ``tck`` cycles
-       after Update-DR, and the interface should say that a start meeting a
-       pixel reset is dropped and must be written again.
-     - Planned: a bench case with a start during the reset and a sweep of the
-       reset over the first cycles of a test.
+     - The TAP ends every MBIST_CTRL request exactly 8 ``tck`` cycles after
+       Update-DR, whatever busy shows, so the engine always sees it fall. The
+       interface (sections TAP and Where requests meet) states that a start
+       meeting a pixel reset is dropped and is shifted in again.
+     - ``mbist_reset`` (a start during the reset, and the reset swept over
+       the first cycles of a test, each followed by a normal start that must
+       run)
    * - R3-2 TABLES_INVALID clear during a pixel reset that ended a test
      - A pixel reset during a test drops busy at once while the hold stays
        high, so a clear of TABLES_INVALID written during the reset takes
        effect while MBIST_ACTIVE still reads 1, against the interface.
      - minor
-     - Open. The bus side should refuse the clear while its copy of the hold
-       is high.
-     - Planned: a bench case that clears the bit during such a reset.
+     - A clear of TABLES_INVALID has no effect while the ``hclk`` copy of
+       the hold, which MBIST_ACTIVE reads, is high.
+     - ``invalid_clear`` (a clear during a pixel reset that ends a test)
    * - R3-3 Original clock gate left away from its group
      - The clone step gives the first group of registers to the original
        gate but leaves the gate where global placement put it. The MBIST
        collars' gate drives one collar up to a millimetre away, so that
        branch grows deeper than the others.
      - minor
-     - Open. The original gate moves to its group's centroid like the clones.
-     - Planned: the clock tree stage reports each gate's distance to its
-       registers.
+     - The original gate now moves to its own group's centroid like the
+       clones.
+     - The clock tree stage writes each gate's farthest register to
+       ``reports/cts_gates.txt``. No clone or split gate is farther than
+       about 92 um from a register of its group (a trial of the stage on
+       run 17's placement).
    * - R3-4 Port note in the interface
      - The interface said every port is registered behind a buffer, which is
        not true of the clock, reset and scan control pins.

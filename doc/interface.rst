@@ -252,12 +252,13 @@ The state bits of STATUS are seen through synchronisers in ``hclk``:
   exit sequence runs after every pixel reset. For an MBIST test it follows
   MBIST_ACTIVE with one more cycle.
 - MBIST_ACTIVE follows the MBIST engine's hold of the pixel domain with two to
-  three ``hclk`` cycles of delay. The engine holds it during a test and during
-  the exit sequence that ends a test or a pixel reset.
-- TABLES_INVALID is set for as long as a test runs, from its start to the end
-  of its exit sequence, seen through a synchroniser in ``hclk``. Writing 1 to
-  bit 1 clears it once the test has ended. A clear written during the test has
-  no effect. A pixel reset without a test leaves it unchanged.
+  three ``hclk`` cycles of delay. The engine holds it during a test, during a
+  pixel reset, and during the exit sequence that ends either.
+- TABLES_INVALID is set while the engine reports a test as busy, seen through
+  a synchroniser in ``hclk``, and stays set until it is cleared. Writing 1 to
+  bit 1 clears it only while MBIST_ACTIVE reads 0. A clear written during a
+  test, or during a pixel reset that ends one, therefore has no effect. A
+  pixel reset without a test leaves the bit unchanged.
 - FIFO_EMPTY goes low in the cycle after a table write's data phase and high
   again two to three ``hclk`` cycles after the mapper has taken the last entry.
 
@@ -326,6 +327,18 @@ MBIST_CTRL and stopped early by shifting 10. Its status is read through
 MBIST_STATUS, which reaches ``tck`` through synchronisers, so busy can read 0
 for a few ``tck`` cycles after the start.
 
+Update-DR of MBIST_CTRL sends the start or abort to the engine as a request
+that lasts exactly 8 ``tck`` cycles, whatever busy shows. ``tck`` must keep
+running for those cycles (in Run-Test/Idle, for example). A new Update-DR of
+MBIST_CTRL starts the 8 cycles again, and ``trst_n`` or Test-Logic-Reset ends
+the request at once. The engine takes a start only while it is idle, and only
+after it has seen the request low since its last start or pixel reset. A start
+that meets a pixel reset or a running test is therefore dropped (section Where
+requests meet), and a test stopped by a pixel reset ends through the exit
+sequence with done low. When busy and done both read 0 after the request has
+ended, no test has run to completion, and software shifts the start again.
+The next start then runs normally.
+
 Where requests meet
 -------------------
 
@@ -380,11 +393,22 @@ testbench must accept either.
        a later one at the end of the first frame.
    * - W1C of TABLES_INVALID and an MBIST test
      - The bit stays set while the test runs. A clear is effective only after
-       MBIST_ACTIVE has fallen.
+       MBIST_ACTIVE has fallen. A pixel reset that ends a test drops busy at
+       once but keeps MBIST_ACTIVE high until its exit sequence is over, and a
+       clear written in that time has no effect.
    * - MBIST start during a line
      - The line is dropped, with no further ``pw_`` word of it. The block
        discards pixels and vectors until the next ``mv_sof`` and restarts at
        the next ``px_sof``.
+   * - MBIST start and ``rst_px_n``
+     - A start whose 8-cycle request overlaps the reset never completes a
+       test. Either the engine does not take it, or the reset stops the test
+       through its exit sequence with done low. The next start runs
+       normally.
+   * - MBIST start during a test
+     - The start is dropped and the running test goes on. If that test ends
+       while the request is still high, the order is free, and a new test may
+       start at its end.
    * - ``hresetn`` alone
      - Registers return to their reset values, a transfer in progress is
        dropped without a response, and the FIFO empties on both sides. The

@@ -357,7 +357,11 @@ solid background of zeros and ones. The 512-word macros set the run length, abou
 background generator, a comparator on the captured read data and a sticky
 fail bit.
 
-A test is started from the TAP. From the start until one idle cycle after
+A test is started from the TAP. The TAP holds a start or abort request for
+8 ``tck`` cycles after Update-DR, and the engine takes a start only after it
+has seen the request low. A start whose request meets ``rst_px_n`` or a
+running test is therefore dropped, and software shifts it again. From the
+start until one idle cycle after
 ``A_BIST_EN`` falls, the pixel domain's functional logic is held in reset, new
 table writes get ERROR, and the sticky ``TABLES_INVALID`` status bit is set.
 The streams then restart at the next ``px_sof`` and ``mv_sof`` as after

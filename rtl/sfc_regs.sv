@@ -322,10 +322,12 @@ module sfc_regs (
       end
 
       // Set for the whole test, so a clear written during it does not hide
-      // it. The hold alone would also set it after every pixel reset.
+      // it. The hold alone would also set it after every pixel reset. The
+      // clear waits for the hold as well, because a pixel reset ends busy at
+      // once while MBIST_ACTIVE still reads 1.
       if (mbist_busy_sync) begin
         tables_invalid <= 1'b1;
-      end else if (write_enable[WORD_STATUS] && ahb_hwdata[1]) begin
+      end else if (write_enable[WORD_STATUS] && ahb_hwdata[1] && !mbist_hold_sync) begin
         tables_invalid <= 1'b0;
       end
     end

@@ -42,6 +42,7 @@ module sfc_tap (
   logic [3:0]  ir;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
+  logic [2:0]  request_age;     // tck cycles since Update-DR of MBIST_CTRL
   logic        busy_sync;
   logic        done_sync;
   logic [13:0] fail_sync;
@@ -128,20 +129,28 @@ module sfc_tap (
   end
 
   // MBIST REQUESTS
-  // The start request is dropped once the engine reports busy, so the next
-  // start can be written without clearing it first.
+  // Each request lasts exactly 8 tck cycles whatever busy shows. A start that
+  // the engine could not take (pixel reset, test running) then falls by
+  // itself, so the engine sees it low and takes the next start.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start_req <= 1'b0;
       mbist_abort_req <= 1'b0;
+      request_age <= 3'd0;
     end else if (state == TEST_LOGIC_RESET) begin
       mbist_start_req <= 1'b0;
       mbist_abort_req <= 1'b0;
+      request_age <= 3'd0;
     end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL) begin
       mbist_start_req <= dr_shift[0];
       mbist_abort_req <= dr_shift[1];
-    end else if (busy_sync) begin
-      mbist_start_req <= 1'b0;
+      request_age <= 3'd0;
+    end else if (mbist_start_req || mbist_abort_req) begin
+      request_age <= request_age + 3'd1;
+      if (request_age == 3'd7) begin
+        mbist_start_req <= 1'b0;
+        mbist_abort_req <= 1'b0;
+      end
     end
   end
 
