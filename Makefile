@@ -170,8 +170,12 @@ SIGNOFF_OUT := build/signoff/sfc
 signoff: final
 	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline
 
+# A release run passes SIGNOFF_FLAGS=--record, which writes the main figures
+# to runs/signoff.csv for later runs to be held to.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/sfc.toml -j 8
+	signoff run signoff/sfc.toml -j 8 $(SIGNOFF_FLAGS)
 
 check-scan-shift:
 	$(PYTHON) checks/scan_shift.py $(BUILD)/final/sfc.v $(BUILD)/scan_chains.txt
