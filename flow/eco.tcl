@@ -61,6 +61,11 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp
   repair_timing -hold -hold_margin 0.1
+
+  # Hold repair puts slow delay cells straight onto macro inputs, whose slew
+  # limit is 0.6 ns at slow (run 17's layout then had A_DIN pins at 1.0 ns),
+  # so the design rules are repaired once more after it.
+  repair_design -slew_margin 15 -cap_margin 15
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
