@@ -31,25 +31,30 @@ proc extracted_timing {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/$name.txt
 }
 
+# Fanout is left to sign-off, which sets antenna diodes aside: the timer
+# counts them as loads, up to 12 on one net.
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# REPAIR ROUNDS
-# A round repairs from the extracted layout, then routes the whole block
+# REPAIR ROUND
+# The round repairs from the extracted layout, then routes the whole block
 # again from a new global route: an incremental route left a diagonal wire on
-# a port net that the detailed router refused (run 17). The new wires differ
-# from the old, so a second round repairs what the first route left. The
-# margins cover sign-off's slow corner, which scales the extracted
-# capacitance by 1.12. Only new and resized cells may move, so placed cells
-# are locked while they are legalized; the macros stay FIRM.
+# a port net that the detailed router refused (run 17). The margins cover
+# sign-off's slow corner, which scales the extracted capacitance by 1.12.
+# Only new and resized cells may move, so placed cells are locked while they
+# are legalized; the macros stay FIRM. In run 19 the first round took hold
+# from -0.13 to +0.02 ns while setup went from -0.33 to -0.39 ns, and a
+# second round ended at -0.40 ns, since each new route moves the long wires
+# again. One round is run.
+set repair_rounds 1
 set changed 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $repair_rounds} {incr round} {
   extracted_timing eco_round_$round
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set electrical [electrical_misses]
-  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout misses" \
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
     $round $setup_slack $hold_slack $electrical]
   set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
   if {$setup_slack >= 0.1 && $hold_slack >= 0.05 && $electrical == 0 && $antennas == 0} break
@@ -95,7 +100,9 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # ANTENNA ROUNDS
   # Each round puts diodes on the nets still in violation and routes again.
-  for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+  # Run 19 left 3 nets after three rounds, one of them over the limit at
+  # sign-off, so up to five are run.
+  for {set antenna_round 1} {$antenna_round <= 5} {incr antenna_round} {
     set violations [check_antennas -report_file $build/reports/eco_antennas.txt]
     puts "eco: antenna round $antenna_round, $violations nets in violation"
     if {$violations == 0} break
@@ -115,7 +122,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # round the layout is extracted once more for the reports.
 if {!$changed} {
   file copy -force $build/routed.odb $build/eco.odb
-} elseif {$round > 2} {
+} elseif {$round > $repair_rounds} {
   extracted_timing eco_after
 }
 
@@ -126,5 +133,5 @@ report_wns > $build/reports/eco_summary.txt
 report_tns >> $build/reports/eco_summary.txt
 report_worst_slack -min >> $build/reports/eco_summary.txt
 report_design_area >> $build/reports/eco_summary.txt
-puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout misses" \
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]

@@ -112,7 +112,7 @@ set report [open $::build/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set previous ""
-  set previous_clock ""
+  set previous_rising 0
   foreach member $members {
     lassign $member rank row along inst
     attach [$inst findITerm SCE] $scan_enable
@@ -121,9 +121,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
       set source [output_net $previous]
     }
-    if {$previous ne "" && $rank != $previous_rank} {
-      # Lockup latch, transparent while the launching clock is low, so the
-      # next clock tree samples a bit held for half a cycle.
+    # Lockup latch between two rising-edge trees, transparent while the
+    # launching clock is low, so the next tree samples a bit held for half a
+    # cycle. A hop into or out of the falling-edge flops needs none, since
+    # it already has half a cycle. A latch behind a falling-edge flop opened
+    # only after the next rising edge and added a bit to the chain (run 19).
+    set rising [expr {[lindex $domain_order $rank 1] eq "rise"}]
+    if {$previous ne "" && $rank != $previous_rank && $rising && $previous_rising} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
       set held [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
@@ -144,6 +148,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     attach [$inst findITerm SCD] $source
     set previous $inst
     set previous_rank $rank
+    set previous_rising $rising
   }
 
   # The scan output takes the chain's last flop. The buffer that tied it low

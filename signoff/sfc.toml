@@ -120,14 +120,6 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[
 reason = "a slave of 32-bit words with no wait states needs neither the byte address, the burst type, the protection bits nor the NONSEQ/SEQ distinction; a line ends at its 1024th pixel whatever px_eol says (the specification, section Picture geometry)"
 
 # CROSSINGS
-# The first entry takes every crossing into scan_out, whose launch clock is
-# that of the chain's last flop.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out carries scan data only in shift mode, where all clocks come from one source; in functional mode it is a don't-care timed against clk_px"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_px_n"]
