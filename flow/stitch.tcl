@@ -121,13 +121,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
       set source [output_net $previous]
     }
-    # Lockup latch between two rising-edge trees, transparent while the
-    # launching clock is low, so the next tree samples a bit held for half a
-    # cycle. A hop into or out of the falling-edge flops needs none, since
-    # it already has half a cycle. A latch behind a falling-edge flop opened
-    # only after the next rising edge and added a bit to the chain (run 19).
-    set rising [expr {[lindex $domain_order $rank 1] eq "rise"}]
-    if {$previous ne "" && $rank != $previous_rank && $rising && $previous_rising} {
+    # Lockup latch wherever the clock changes after a rising-edge flop,
+    # transparent while the launching clock is low, so the next flop samples
+    # a bit held for half a cycle. In front of the falling-edge flop it makes
+    # that flop a whole stage of the chain. After a falling-edge flop none is
+    # needed, since the next rising edge comes half a cycle later, and a
+    # latch there opened only after that edge and added a bit to the chain
+    # (run 19).
+    if {$previous ne "" && $rank != $previous_rank && $previous_rising} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
       set held [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
@@ -148,7 +149,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     attach [$inst findITerm SCD] $source
     set previous $inst
     set previous_rank $rank
-    set previous_rising $rising
+    set previous_rising [expr {[lindex $domain_order $rank 1] eq "rise"}]
   }
 
   # The scan output takes the chain's last flop. The buffer that tied it low
