@@ -12,8 +12,12 @@ read_sdc constraints/func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_thread_count $threads
-set_dont_use $dont_use
 set_wire_parasitics
+
+# Repair on routed wires uses buffers of drive 2 and up. With the smallest one
+# allowed, fanout buffers of drive 1 were left on 330 to 370 fF of wire with
+# 2.3 ns of slew on the MBIST collar gates' enable (run 19).
+set_dont_use [concat $dont_use sg13g2_buf_1]
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
 
