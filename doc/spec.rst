@@ -376,7 +376,12 @@ Test
 
 Full scan: every flip-flop of the three domains, eight chains balanced to
 within one flip-flop, a lockup latch where a chain passes from one clock tree
-to another, and no chain ending on a synchroniser's first stage. In shift mode
+to another, and no chain ending on a synchroniser's first stage. Every chain
+ends on a ``clk_px`` flip-flop, so each scan output is launched by the clock
+that its port budget counts from. The flip-flops of the other clocks fill the
+first chains, ahead of ``clk_px`` flip-flops. The one falling-edge flip-flop
+(``tdo``) stands behind a lockup latch, which makes it a whole stage, and the
+next flip-flop takes its bit half a cycle later with no latch. In shift mode
 the tester drives ``clk_px``, ``hclk`` and ``tck`` from one 20 MHz source.
 Clock gates take ``scan_en`` on their test enable.
 
@@ -385,7 +390,7 @@ flip-flop loads its scan input, so a functional D pin captures nothing in
 shift mode, and the shift constraints drop the hold check on paths from one
 tree into another that end on a D pin. These are the functional crossings
 (about 660 pins in run 18). Chain hops between trees end on scan inputs
-behind a lockup latch and keep their hold check.
+and keep their hold check.
 
 Clock trees
 -----------

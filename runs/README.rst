@@ -197,9 +197,20 @@ otherwise. A dash means the stage was not reached.
      - -22.16 (sign-off)
      - -0.17 func, -1.20 shift (sign-off)
      - \-
-     - 0 (router and sign-off router check)
+     - 0 (router and sign-off router check); 450 in a DRC run of its own on
+       the main rules (TV1.a 112, TV1.b 336, NW.b1 2)
      - 1,018,100 (cells)
      - 39,982 and 14 macros
+   * - 19
+     - 903175f, clean checkout
+     - ``make signoff``, full sign-off with ``--record``
+     - -0.07 (route), -0.40 (ECO), -1.10 (sign-off)
+     - -0.27, -3.86, -14.6 (sign-off)
+     - -0.04 (route), +0.05 (ECO), -0.053 func, -0.84 shift (sign-off)
+     - 0
+     - 0 (router, sign-off router check and DRC main rules)
+     - 1,018,123 (cells)
+     - 39,626 and 14 macros
 
 Records
 -------
@@ -223,3 +234,5 @@ Records
   the rail stacks.
 - ``r17-final-layout.rst``: runs 17 and 18, the ECO stage, the full
   sign-off and the own checks.
+- ``r19-release.rst``: runs 19 and 20, the ECO's missing parasitics, the
+  DRC fixes, the first full ``make signoff`` and a scan chain one bit long.
