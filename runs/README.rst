@@ -211,6 +211,16 @@ otherwise. A dash means the stage was not reached.
      - 0 (router, sign-off router check and DRC main rules)
      - 1,018,123 (cells)
      - 39,626 and 14 macros
+   * - 20
+     - c89cdc4, clean checkout
+     - ``make signoff``, full sign-off with ``--record``
+     - -0.16 (route), -0.16 (ECO), -0.26 (sign-off)
+     - -1.48, \-, -2.12 (sign-off)
+     - -0.14 (route), +0.03 (ECO), -0.108 at fast (sign-off)
+     - 0
+     - 0 (router, sign-off router check and DRC main rules)
+     - 1,015,801 (cells)
+     - 39,340 and 14 macros
 
 Records
 -------

@@ -115,3 +115,48 @@ Run 20
 Commit c89cdc4: the latch rule above, one ECO repair round (the second gained
 nothing), up to five antenna rounds, no drive-1 buffers in the ECO's repair,
 and the crossing entry removed.
+
+=================  ==========================================================
+stage              result
+=================  ==========================================================
+placement          8 chains, 3 lockup latches
+clock tree         878 hold buffers; setup -0.01 ns, hold +0.05 ns
+global route       no overflow; 100 buffers for 71 slew and 40 capacitance
+                   misses, 135 hold buffers; setup -0.16 ns, hold -0.14 ns
+detailed route     0 violations, 4.88 m of wire, 105 then 12 antenna nets
+ECO                extracted: setup -0.17 ns, hold -0.14 ns, 39 slew and
+                   capacitance misses; after repair, a new route and five
+                   antenna rounds (194, 35, 8, 3, 2 nets): setup -0.16 ns,
+                   hold +0.03 ns, 33 misses
+=================  ==========================================================
+
+The sign-off (22 minutes) passed every group that run 19 passed, and also
+crossings, rtl, clocks (90 ps), drc (main rules, no marker) and the router
+check. Scan shift passed on all eight chains (40,932 bits), and so did every
+other own check (electromigration worst 45.8%, Metal1). It failed on:
+
+- slack: setup -0.263 ns at slow, ``u_table_g.dout[21]`` to
+  ``u_mapper.u_lane_g.sum[13]``, 30 endpoints; hold -0.108 ns at fast and
+  -0.055 ns at typical, ``u_corrector.access_code[35]`` to
+  ``u_line3.u_sram/A_DIN[35]``, 34 endpoints at fast, in every mode;
+- electrical: 21 slew and 53 capacitance misses at slow, worst
+  ``u_corrector.out_bits[27]`` at 2.93 ns and ``place6926`` at 382 fF;
+- antenna: ``_02636_`` at a ratio of 276 on Metal2.
+
+=============================  ==========  ==========
+figure                         run 19      run 20
+=============================  ==========  ==========
+setup at slow (ns)             -1.098      -0.263
+hold, worst mode (ns)          -0.842      -0.108
+slew / capacitance misses      15 / 40     21 / 53
+antenna nets                   1           1
+DRC markers (main rules)       0           0
+scan shift                     chain 1     pass
+placed cells                   39,626      39,340
+=============================  ==========  ==========
+
+The remaining setup misses sit on the TABLE read path, where the macros
+are clocked about 0.7 ns after their capture registers and the capture
+registers are not at the pins. The hold misses are at fast only, which the
+slow-corner ECO does not see. Both need work in the placement and ECO
+stages, not in the sign-off configuration.
