@@ -78,8 +78,8 @@ $(BUILD)/routed.odb: $(BUILD)/groute.odb $(BUILD)/stamps/droute
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/stamps/eco
 	FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 
-# Hand-off views: database, DEF, netlists, abstract, parasitics, a timing
-# model for each corner (one session each) and the merged GDS.
+# Hand-off views: database, DEF, netlists, abstract, parasitics, a late and
+# an early timing model for each corner (one session each) and the merged GDS.
 $(BUILD)/final/sfc.gds: $(BUILD)/eco.odb $(BUILD)/stamps/final
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || (tail -20 $(BUILD)/logs/finish.log; exit 1)
 	for corner in slow typical fast; do \
@@ -113,8 +113,9 @@ final: $(BUILD)/final/sfc.gds
 # Every view the chip takes, and a read of each mode's constraints with the
 # netlist and the kit's Liberty alone. views-commit copies the small text views
 # into views/ for a release commit.
-HANDOFF_VIEWS := sfc.gds sfc.v sfc_pg.v sfc.lef sfc.spef sfc_slow.lib sfc_typical.lib sfc_fast.lib func.sdc shift.sdc mbist.sdc
-COMMITTED_VIEWS := sfc.lef sfc_slow.lib sfc_typical.lib sfc_fast.lib func.sdc shift.sdc mbist.sdc
+MODEL_VIEWS := $(foreach corner,slow typical fast,sfc_$(corner).lib sfc_$(corner)_early.lib)
+HANDOFF_VIEWS := sfc.gds sfc.v sfc_pg.v sfc.lef sfc.spef $(MODEL_VIEWS) func.sdc shift.sdc mbist.sdc
+COMMITTED_VIEWS := sfc.lef $(MODEL_VIEWS) func.sdc shift.sdc mbist.sdc
 
 .PHONY: views views-commit
 views: $(BUILD)/final/sfc.gds $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc $(BUILD)/final/mbist.sdc

@@ -84,13 +84,12 @@ def group_of(port):
 
 
 def late_table_cause(port, block, model):
-    """Why an output's hold is optimistic, when the model's earliest clock-to-output is the late one."""
+    """Why an output's hold is optimistic, when the early model's clock-to-output is too late."""
     ours, theirs = block["outputs"].get(port), model["outputs"].get(port)
     if ours is None or theirs is None or theirs[1] - ours[1] <= OPTIMISTIC_NS:
         return ""
-    return (f"; the model keeps one clock-to-output table, the late one, so its hold starts from "
-            f"{theirs[1]:.3f} ns after {theirs[0]} where the block's earliest clock-to-output is {ours[1]:.3f} ns "
-            f"(a limit of the model writer)")
+    return (f"; the early model's clock-to-output is {theirs[1]:.3f} ns after {theirs[0]} where the block's "
+            f"earliest is {ours[1]:.3f} ns")
 
 
 def compare(corner, block, model, skipped):
@@ -259,7 +258,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     needed = [final / "sfc.odb", final / "sfc.spef", final / "sfc.v"]
-    needed += [models / f"sfc_{corner}.lib" for corner in CORNERS]
+    needed += [models / f"sfc_{corner}{kind}.lib" for corner in CORNERS for kind in ("", "_early")]
     missing = [str(path) for path in needed if not path.exists()]
     if missing:
         fail(f"missing {', '.join(missing)}")
@@ -289,7 +288,8 @@ def main():
     models_read = {}
     for corner in CORNERS:
         environment = {"SIDE": "model", "CORNER": corner, "OUT": str(work / f"model_{corner}.txt"),
-                       "LIB": str(models / f"sfc_{corner}.lib"), "TOP": str(top),
+                       "LIB": str(models / f"sfc_{corner}.lib"),
+                       "LIB_EARLY": str(models / f"sfc_{corner}_early.lib"), "TOP": str(top),
                        "ARRIVALS": str(work / f"block_{corner}.txt")}
         code = run_session(environment, work / f"model_{corner}.log")
         if code:

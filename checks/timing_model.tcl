@@ -95,12 +95,17 @@ if {$side eq "block"} {
   write_port_slacks $table port [concat [all_inputs -no_clocks] [all_outputs]]
 } elseif {$side eq "model"} {
   # MODEL IN A TOP NETLIST
+  # The late model serves the latest paths and the early one the earliest, as
+  # the chip reads them.
   foreach lib [set ${corner}_libs] { read_liberty $lib }
-  read_liberty $::env(LIB)
+  read_liberty -max $::env(LIB)
+  read_liberty -min $::env(LIB_EARLY)
   read_verilog $::env(TOP)
   link_design sfc_top
-  if {[get_lib_cells -quiet */sfc] eq ""} {
-    error "no cell sfc in $::env(LIB)"
+  foreach name [list sfc_$corner sfc_${corner}_early] {
+    if {[get_lib_cells -quiet $name/sfc] eq ""} {
+      error "no cell sfc in the library $name"
+    }
   }
 
   set arrivals [open $::env(ARRIVALS)]

@@ -161,15 +161,16 @@ reason = "releases the settings registers' reset only after clk_px has seen hres
 extra_rules = false
 
 # HAND-OFF VIEWS
-# Enabled once the views of the release run are committed with make views-commit.
-# [[rebuilt]]
-# committed = "views/sfc.lef"
-# built = "build/sfc/final/sfc.lef"
-#
-# [[rebuilt]]
-# committed = "views/sfc_*.lib"
-# built = "build/sfc/final/sfc_*.lib"
-#
-# [[rebuilt]]
-# committed = "views/*.sdc"
-# built = "build/sfc/final/*.sdc"
+# The abstract, the late and early timing models and the constraints of each
+# mode, committed with make views-commit.
+[[rebuilt]]
+committed = "views/sfc.lef"
+built = "build/sfc/final/sfc.lef"
+
+[[rebuilt]]
+committed = "views/sfc_*.lib"
+built = "build/sfc/final/sfc_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/sfc/final/*.sdc"
