@@ -162,13 +162,14 @@ def print_outputs(corner, rows):
 
 
 def write_fragment(path, final, label, rows):
-    header = ["outputs", "clock", "bits", "earliest (ns)", "model (ns)"]
+    header = ["outputs", "clock", "bits", "earliest (ns)", "early model (ns)"]
     cells = [[f"``{name}``", clock, str(bits), f"{ours:.3f}", number(theirs)]
              for name, (clock, bits, ours, theirs) in rows]
     caption = (f"Earliest clock-to-output at the fast corner in {label}, from the launching edge at the "
                "clock pin to the output pin, with the 5% early derate and 10 fF on the pin, and the same "
-               "delay in the fast timing model. The figure of a bus is that of its earliest bit.")
-    write_table(path, final, "sfc.odb, sfc.spef and sfc_fast.lib", caption, header, cells)
+               "delay in the fast models, the early one serving the earliest paths. The figure of a bus is "
+               "that of its earliest bit.")
+    write_table(path, final, "sfc.odb, sfc.spef, sfc_fast.lib and sfc_fast_early.lib", caption, header, cells)
 
 
 def derate_losses(blocks):
