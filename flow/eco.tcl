@@ -32,16 +32,6 @@ set block [ord::get_db_block]
 set setup_target 0.05
 set hold_target 0.05
 
-# The setup repair aims higher than the target, and swaps no pins. A net
-# that the repair touches loses its extracted parasitics and is estimated from
-# its placement, which leaves out the detours of routed wire. In run 23 the
-# MBIST fail flop of collar 9 was repaired to 0.122 ns by a pin swap on a
-# NAND3 whose input wire is 84 fF routed, and came out at 0.002 ns; in a trial
-# on run 23's layout the same swap was judged to reach 0.185 ns and came out
-# at 0.007 ns. The cells that drive these wires have no stronger size in the
-# kit (a221oi, nand3), so only a buffer mends them.
-set setup_repair_margin 0.15
-
 # EXTRACTION
 # Each corner reads the extracted layout by a SPEF of its own, written by
 # flow/extract.tcl in a session of its own from the database on disk. An
@@ -314,7 +304,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   drive_long_wires
 
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_target -skip_last_gasp
   repair_timing -hold -hold_margin $hold_target
   set counts {}
   foreach corner {slow fast} {
