@@ -228,8 +228,10 @@ signoff: views
 	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline \
 	  check-abstract check-timing-model check-netlist-gds maps
 
-# A release run passes SIGNOFF_FLAGS=--record, which writes the main figures
-# to runs/signoff.csv for later runs to be held to.
+# A recording run passes SIGNOFF_FLAGS=--record, which writes the main
+# figures to runs/signoff.csv for later runs to be held to. A release run
+# passes SIGNOFF_FLAGS=--release, which holds its figures to that record and
+# allows nothing open; the sign-off command refuses both flags in one run.
 SIGNOFF_FLAGS ?=
 
 signoff-run:
