@@ -275,8 +275,11 @@ are kept with the runs.
        one), sets the 5% derates aside, and took the constraints' input
        driver into every input.
      - minor
-     - The models are written without the driving cell. The integration
-       notes give the earliest clock-to-output of each output and the derates'
-       loss at each input, which the chip must take.
-     - The own timing-model check, which fails on the hold of ``px_ready``
-       and ``mv_ready`` as a listed miss.
+     - The models are written without the driving cell. Each corner gets
+       an early model as well, whose clock-to-output tables are moved to the
+       earliest path, for ``read_liberty -min``. The integration notes give
+       the derates' loss at each input, which the chip must take.
+     - The own timing-model check, which reads the early model for the
+       early paths: it failed on the hold of ``px_ready`` and ``mv_ready``
+       with the late model alone (runs 22 and 23) and passes with both
+       (run 24).
