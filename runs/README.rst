@@ -263,6 +263,17 @@ otherwise. A dash means the stage was not reached.
      - 0 (router, sign-off router check and DRC main rules)
      - 1,011,806 (cells)
      - 38,861 and 14 macros
+   * - 25
+     - 81c94bd (ECO trial), clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS; taken back in
+       c588de8
+     - +0.187 (ECO and sign-off)
+     - 0 (sign-off)
+     - +0.050 at fast (ECO and sign-off)
+     - 0
+     - 0 (router, sign-off router check and DRC main rules)
+     - 1,011,731 (cells)
+     - 38,857 and 14 macros
 
 Records
 -------

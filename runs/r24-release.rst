@@ -148,3 +148,66 @@ Margins left
   NAND3's inputs and judged the path repaired to +0.122 ns; routed and
   extracted, it came out at +0.002 ns.
 - Hold at fast is +0.044 ns, below the ECO target of +0.05 ns.
+
+Run 25: trial of the ECO stage without pin swaps
+------------------------------------------------
+
+Run 25 is ``make signoff`` from a clean checkout of commit 81c94bd, which
+differs from the release in the ECO stage alone (and leaves the
+``[[rebuilt]]`` entries out, since its views differ from the committed
+ones). It was a trial, and commit c588de8 takes the change back, so that
+the flow and the views of the main line stay the release's.
+
+Cause. A net that the ECO's repair touches loses its extracted parasitics
+and is timed from its placement, which leaves out the detours of routed
+wire. The release's ECO judged a pin swap on the NAND3 of the fail flop's
+path to reach +0.122 ns; routed and extracted it came out at +0.002 ns.
+The path's ``a221oi`` and ``nand3`` drive 84 and 130 fF of routed wire and
+have no stronger size in the kit, so a buffer is what mends them.
+
+Change (``flow/eco.tcl`` of 81c94bd). The setup repair aims at +0.15 ns
+(``setup_repair_margin``) where it aimed at the +0.05 ns target, and swaps no
+pins (``-skip_pin_swap``). The hold repair and the ECO targets are
+unchanged. A trial of this stage alone on run 23's routed database gave the
+same round 1 as run 25.
+
+Its ECO stage::
+
+    eco: round 1, setup 0.003 ns at slow, hold -0.035 ns at fast (-0.042 ns at slow), 25 slew and capacitance misses
+    eco: 160 new cells, 334 nets to route again
+    eco: round 2, setup 0.187 ns at slow, hold 0.027 ns at fast (0.057 ns at slow), 1 slew and capacitance misses
+    eco: 11 new cells, 20 nets to route again
+    eco: after, setup 0.187 ns at slow, hold 0.050 ns at fast (0.056 ns at slow), 0 slew and capacitance misses
+
+Round 1 found 9 endpoints below +0.15 ns and resized 3 cells and added 1
+buffer for them; the fail flop of collar 9 went from +0.102 to +0.340 ns.
+``make correlation`` on run 25: the ECO's slack and sign-off's agree within
+1 ps on all 40 endpoints.
+
+The first invocation passed ``--release --record`` and stopped at the same
+refusal as run 24's; the second, ``make signoff SIGNOFF_FLAGS=--record
+RUN_LABEL="run 25"`` in the same checkout and build folder, ran no flow
+stage again::
+
+    SIGNOFF PASS sfc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================================  ==============  ==============
+figure                                  run 24          run 25
+======================================  ==============  ==============
+setup slack, slow (ns)                  +0.001739       +0.18652
+hold slack, fast (ns)                   +0.043659       +0.049528
+hold slack, slow (ns)                   +0.052046       +0.056193
+clock-pin slew, typical (ps)            88.8            88.8
+power at the workload (mW)              112.468         112.470
+IR drop                                 0.379%          0.379%
+placed cells                            38,861          38,857
+wire length (m)                         4.701           4.702
+DRC markers, router markers             0, 0            0, 0
+======================================  ==============  ==============
+
+Every own check passed in run 25 as well (scan shift, reset X, EM at
+32.2%, TopMetal2, targets, abstract, timing model from -37 to +49 ps,
+netlist against GDS), and ``make signoff`` exited 0. Its worst setup
+endpoint is TABLE_G's ``A_ADDR[6]``. The record it wrote stays in its own
+checkout: adopting the change needs its views committed, the record of a
+run of its flow, and a new release run.
