@@ -28,9 +28,29 @@ set block [ord::get_db_block]
 # ECO TARGETS
 # Sign-off's own bar is zero slack. The stage aims above it by the
 # difference seen between its extraction and sign-off's (the correlation
-# table of each run record), so that a repaired path is not lost to it.
-set setup_target 0.05
+# table of each run record), so that a repaired path is not lost to it, and
+# holds setup at slow and hold at both corners to these figures.
+set setup_target 0.10
 set hold_target 0.05
+
+# The setup repair aims higher than the target, and swaps no pins. A net
+# that the repair touches loses its extracted parasitics and is estimated from
+# its placement, which leaves out the detours of routed wire. In run 23 the
+# MBIST fail flop of collar 9 was repaired to 0.122 ns by a pin swap on a
+# NAND3 whose input wire is 84 fF routed, and came out at 0.002 ns; in a trial
+# on run 23's layout the same swap was judged to reach 0.185 ns and came out
+# at 0.007 ns. The cells that drive these wires have no stronger size in the
+# kit (a221oi, nand3), so only a buffer mends them.
+set setup_repair_margin 0.15
+
+# Hold repair aims 10 ps above its target for the same reason, with the
+# error in the other direction. The estimate takes 0.173 fF/um for every
+# signal wire, while long nets are routed on Metal4 and Metal5: the scan
+# stitch from u_pixel_in.lines[7] to a plane writer flop, 315 um long, was
+# estimated at 0.054 pF and extracted at 0.033 pF once setup repair had
+# buffered its other loads away, and its hold fell from the estimated
+# 0.06 ns to 0.027 ns at fast (trial on run 24's routed layout).
+set hold_repair_margin 0.06
 
 # EXTRACTION
 # Each corner reads the extracted layout by a SPEF of its own, written by
@@ -276,18 +296,21 @@ proc drive_long_wires {} {
 # is redone for those nets alone, and the detailed router connects them to
 # the wiring that is kept. Up to run 20 the round routed the whole block
 # again, and the long nets that the repair had been sized for moved (21 slew
-# and 53 capacitance misses at sign-off).
-set repair_rounds 2
+# and 53 capacitance misses at sign-off). Each round is judged on the
+# extraction of what the round before it routed, and the rounds stop once
+# that meets the targets, so an estimate that was wrong for a repaired net is
+# mended from its routed wire in the next round.
+set repair_rounds 3
 set changed 0
 set database $build/routed.odb
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extracted_timing eco_round_$round $database
   if {$round == 1} { report_long_net $build/reports/eco_long_net.txt }
   set setup_slack [worst_slack max slow]
-  set hold_slack [worst_slack min fast]
+  set hold_slack [expr {min([worst_slack min fast], [worst_slack min slow])}]
   set electrical [electrical_misses]
   puts [format "eco: round %d, setup %.3f ns at slow, hold %.3f ns at fast (%.3f ns at slow), %d slew and capacitance misses" \
-    $round $setup_slack $hold_slack [worst_slack min slow] $electrical]
+    $round $setup_slack [worst_slack min fast] [worst_slack min slow] $electrical]
   set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
   if {$setup_slack >= $setup_target && $hold_slack >= $hold_target && $electrical == 0 && $antennas == 0} break
   set changed 1
@@ -304,8 +327,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   drive_long_wires
 
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_target -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_target
+  repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_repair_margin
   set counts {}
   foreach corner {slow fast} {
     lappend counts "$corner [format %.3f [worst_slack min $corner]] ns"
