@@ -223,10 +223,10 @@ ir: $(BUILD)/place.odb
 SIGNOFF_OUT := build/signoff/sfc
 
 .PHONY: signoff signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
-.PHONY: check-abstract check-timing-model check-netlist-gds
+.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault
 signoff: views
 	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline \
-	  check-abstract check-timing-model check-netlist-gds maps
+	  check-abstract check-timing-model check-netlist-gds check-mbist-fault maps
 
 # A recording run passes SIGNOFF_FLAGS=--record, which writes the main
 # figures to runs/signoff.csv for later runs to be held to. A release run
@@ -261,6 +261,9 @@ check-timing-model:
 check-netlist-gds:
 	$(PYTHON_EXE) checks/netlist_gds.py $(BUILD)/final/sfc.v $(BUILD)/final/sfc.def $(BUILD)/final/sfc.gds
 
+check-mbist-fault:
+	$(PYTHON) checks/mbist_fault.py $(BUILD)/final/sfc.v
+
 # A bad input's log must hold every line that its generator printed.
 define expect_all
 	@while IFS= read -r expected; do \
@@ -292,6 +295,9 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/swap_master.py $(BUILD)/final/sfc.v $(BUILD)/checks/swapped_master.v > $(BUILD)/checks/swapped_master.txt
 	! $(PYTHON_EXE) checks/netlist_gds.py $(BUILD)/checks/swapped_master.v $(BUILD)/final/sfc.def $(BUILD)/final/sfc.gds > $(BUILD)/checks/swapped_master.log
 	$(call expect_all,swapped_master)
+	$(PYTHON) tests/cases/checks/stuck_fail_bit.py $(BUILD)/final/sfc.v $(BUILD)/checks/stuck_fail_bit.v > $(BUILD)/checks/stuck_fail_bit.txt
+	! $(PYTHON) checks/mbist_fault.py $(BUILD)/checks/stuck_fail_bit.v --work $(BUILD)/checks/mbist_fault_bad > $(BUILD)/checks/stuck_fail_bit.log
+	$(call expect_all,stuck_fail_bit)
 
 # CORRELATION
 # The ECO stage's endpoint slacks from its last extraction beside sign-off's.
@@ -308,15 +314,25 @@ correlation:
 # model check runs here for its tables of earliest clock-to-output and of the
 # derates' loss at the inputs only, and its verdict is left to
 # check-timing-model.
+# A sign-off run writes the maps into the build folder, so that it leaves the
+# checkout as it was; maps-commit copies them into runs/ and doc/generated/
+# for a release commit.
 RUN_LABEL ?= the build in $(BUILD)
 NOTES_WORK ?= $(BUILD)/notes
+MAPS_OUT := $(BUILD)/maps
+MAP_FILES := maps.rst ir_VDD.png ir_VSS.png em_VDD.png em_VSS.png
 
-.PHONY: maps notes
+.PHONY: maps maps-commit notes
 maps:
-	$(PYTHON) flow/maps.py $(SIGNOFF_OUT) $(BUILD)/final/sfc.odb --out runs --label "$(RUN_LABEL)" \
-	  --fragment doc/generated/power.rst
+	@mkdir -p $(MAPS_OUT)
+	$(PYTHON) flow/maps.py $(SIGNOFF_OUT) $(BUILD)/final/sfc.odb --out $(MAPS_OUT) --label "$(RUN_LABEL)" \
+	  --fragment $(MAPS_OUT)/power.rst
 
-notes: maps
+maps-commit: maps
+	cp $(addprefix $(MAPS_OUT)/,$(MAP_FILES)) runs/
+	cp $(MAPS_OUT)/power.rst doc/generated/power.rst
+
+notes: maps-commit
 	@mkdir -p $(NOTES_WORK)
 	RUN_LABEL="$(RUN_LABEL)" $(OPENROAD) flow/pin_table.tcl > $(NOTES_WORK)/pin_table.log 2>&1 || (tail -20 $(NOTES_WORK)/pin_table.log; exit 1)
 	for corner in slow typical fast; do for mode in func shift mbist; do \

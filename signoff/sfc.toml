@@ -119,6 +119,15 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "px_eol"]
 reason = "a slave of 32-bit words with no wait states needs neither the byte address, the burst type, the protection bits nor the NONSEQ/SEQ distinction; a line ends at its 1024th pixel whatever px_eol says (the specification, section Picture geometry)"
 
+# FAULT BENCH
+# Faults placed inside the macro models from the bench, so that the collars'
+# compares and fail bits are seen to work (tb/README.rst, Fault bench).
+[[extra_bench]]
+top = "sfc_fault_tb"
+files = ["tb/sfc_fault_injector.sv", "tb/sfc_fault_tb.sv"]
+inc = ["tb"]
+plusargs = ["+fault=none", "+fault=narrow_dout0", "+fault=narrow_dout1", "+fault=wide_dout0", "+fault=wide_dout1", "+fault=narrow_cell0", "+fault=wide_cell0", "+fault=pair"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -162,9 +171,9 @@ extra_rules = false
 
 # HAND-OFF VIEWS
 # The abstract, the late and early timing models and the constraints of each
-# mode are committed with make views-commit from the release run's build, and
-# these entries are enabled in the same commit. Until then views/ holds the
-# views of an earlier run, which an ECO change no longer rebuilds.
+# mode are committed with make views-commit from the recording run's build,
+# and these entries are enabled in the same commit. Until then views/ holds
+# the views of an earlier run, which an ECO change no longer rebuilds.
 # [[rebuilt]]
 # committed = "views/sfc.lef"
 # built = "build/sfc/final/sfc.lef"
