@@ -430,8 +430,10 @@ def report(path, label, run, odb, power, rails, taps, worst, layer_order):
                            f"{SUPPLY_V} V is {power['power_mw'] / SUPPLY_V:.2f} mA.")
     lines += ["Grid current", "------------", ""]
     lines += paragraph(f"Each row is the worst connection of a layer at {LOAD_SCALE} times the load, against "
-                       f"{100 * ALLOWED_SHARE:.0f}% of the technology LEF's DC limit. Vias are judged a cut at "
-                       "a time.")
+                       f"{100 * ALLOWED_SHARE:.0f}% of the technology LEF's DC limit. The LEF repeats the limits "
+                       "of the SG13G2 Process Specification, section Maximum Current Densities, which "
+                       "gives them per micrometre of line width and per via, for 11 years at 105 C. Vias "
+                       "are judged a cut at a time.")
     rows = []
     for layer in layer_order:
         if layer not in worst:
