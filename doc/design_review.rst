@@ -9,7 +9,9 @@ flush rules, made the same way, found five more (R2-1 to R2-5). Each finding
 was fixed in the architecture and in the specification. A third review, of the
 changes made while taking the design to layout (clock gate clones, the MBIST
 engine's reset, the placement of the table loops and port buffers, and the
-narrower rail stacks), found four more (R3-1 to R3-4).
+narrower rail stacks), found four more (R3-1 to R3-4). Faults found in the
+layout runs and the hand-off views are R4-1 to R4-7, and those found in the
+hand-off of release 1.0, read as the chip takes it, are R5-1 to R5-4.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -283,3 +285,50 @@ are kept with the runs.
        early paths: it failed on the hold of ``px_ready`` and ``mv_ready``
        with the late model alone (runs 22 and 23) and passes with both
        (run 24).
+   * - R5-1 Setup and hold margins below the ECO's own target
+     - Release 1.0 closed at +0.002 ns of setup at slow (the fail flop of
+       an MBIST collar) and +0.044 ns of hold at fast, below the ECO stage's
+       target of +0.05 ns. The stage judged its repairs from placement
+       estimates of the nets that it changed. A pin swap judged to reach
+       +0.122 ns came out at +0.002 ns once routed, and on run 24's layout a
+       315 um scan stitch whose other loads setup repair had buffered away
+       was estimated at 0.054 pF and extracted at 0.033 pF, so its hold was
+       judged at 0.06 ns and came out at 0.027 ns.
+     - serious
+     - Setup repair aims at 0.15 ns and swaps no pins, hold repair aims at
+       0.06 ns, the stage's targets are +0.10 ns of setup at slow and
+       +0.05 ns of hold at slow and fast, and up to three rounds run, each
+       judged on the extraction of what the round before it routed.
+     - Sign-off's setup and hold in every mode at slow and fast, and the
+       correlation of the ECO's last extraction with sign-off (run record of
+       release 1.1).
+   * - R5-2 MBIST never saw a faulty memory
+     - Every bench run expected all fourteen fail bits clear, so nothing
+       showed that a collar's compare, its sticky fail bit or the bit's path
+       to the TAP work. The narrow collars' read enable in the
+       read-then-write March elements could be inverted without any run
+       failing.
+     - serious
+     - The fault bench ``sfc_fault_tb`` places stuck-at faults inside the
+       macro models (output pins stuck at 0 and 1, single cells stuck at 0,
+       two macros at once) and checks that exactly the faulty macros' fail
+       bits are set. The RTL is unchanged.
+     - ``make check-mbist-fault`` on the RTL and the final netlist, and the
+       sign-off's mutant check, where the fault bench runs as an extra bench
+       and ``narrow_cell0`` catches the read-enable mutant.
+   * - R5-3 Via current limits without a source
+     - The electromigration check read the LEF's cut-layer figures as
+       milliamperes a via, which the LEF format would read as a density.
+     - minor
+     - The figures are those of the SG13G2 Process Specification, section
+       Maximum Current Densities, which gives them per via and rates them
+       for 11 years at 105 C. The integration notes cite it and ask the chip
+       to derate for a hotter junction.
+     - Reading of the LEF against the document's table.
+   * - R5-4 A sign-off run edited tracked files
+     - ``make signoff`` ran ``maps``, which rewrote ``runs/maps.rst``, the
+       four maps and ``doc/generated/power.rst`` with the run's label.
+     - minor
+     - ``make maps`` writes into the build folder and ``make maps-commit``
+       copies the maps into the tree for a release commit.
+     - ``git status`` after the release run of release 1.1.
