@@ -171,17 +171,15 @@ extra_rules = false
 
 # HAND-OFF VIEWS
 # The abstract, the late and early timing models and the constraints of each
-# mode are committed with make views-commit from the recording run's build,
-# and these entries are enabled in the same commit. Until then views/ holds
-# the views of an earlier run, which an ECO change no longer rebuilds.
-# [[rebuilt]]
-# committed = "views/sfc.lef"
-# built = "build/sfc/final/sfc.lef"
-#
-# [[rebuilt]]
-# committed = "views/sfc_*.lib"
-# built = "build/sfc/final/sfc_*.lib"
-#
-# [[rebuilt]]
-# committed = "views/*.sdc"
-# built = "build/sfc/final/*.sdc"
+# mode, committed with make views-commit.
+[[rebuilt]]
+committed = "views/sfc.lef"
+built = "build/sfc/final/sfc.lef"
+
+[[rebuilt]]
+committed = "views/sfc_*.lib"
+built = "build/sfc/final/sfc_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/sfc/final/*.sdc"

@@ -2,9 +2,9 @@
 # MBIST mode runs the engine on clk_px at speed with the bus and TAP clocks
 # at their functional rates. No pin selects it, so its clocks, budgets and
 # exceptions are those of functional mode.
-# clk_px counts from u_plane_writer.hold_bank[365]$_DFF_P_/CLK, mean tree arrival 2.507 ns at slow
-# hclk counts from u_regs.g_centers_page[1].g_word[1].word_value[6]$_DFF_PN0_/CLK, mean tree arrival 1.209 ns at slow
-# tck counts from u_tap.u_status_sync.stage[12]$_DFF_PN0_/CLK, mean tree arrival 0.661 ns at slow
+# clk_px counts from u_mbist.g_wide[2].u_collar.bist_en$_DFF_P_/CLK, mean tree arrival 2.506 ns at slow
+# hclk counts from u_regs.g_fifo[5].entry_value[3]$_DFF_P_/CLK, mean tree arrival 1.209 ns at slow
+# tck counts from u_tap.u_status_sync.stage[12]$_DFF_PN0_/CLK, mean tree arrival 0.662 ns at slow
 
 # CLOCKS
 create_clock -name clk_px -period 8.333 [get_ports clk_px]
@@ -49,7 +49,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_px_n]
 set_false_path -hold -from [get_ports rst_px_n]
 
 # PIXEL INPUT (west)
-set outside [list -clock clk_px -reference_pin [get_pins {u_plane_writer.hold_bank\[365\]$_DFF_P_/CLK}]]
+set outside [list -clock clk_px -reference_pin [get_pins {u_mbist.g_wide\[2\].u_collar.bist_en$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 3.75 [get_ports {px_valid px_data[*] px_sof px_eol px_eof}]
 set_input_delay {*}$outside -min 0.0 [get_ports {px_valid px_data[*] px_sof px_eol px_eof}]
 set_output_delay {*}$outside -max 3.75 [get_ports px_ready]
@@ -82,7 +82,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # AHB-LITE (south)
 # hresetn is released synchronously to hclk by the system, so its recovery
 # and removal are timed like an address-phase input.
-set outside [list -clock hclk -reference_pin [get_pins {u_regs.g_centers_page\[1\].g_word\[1\].word_value\[6\]$_DFF_PN0_/CLK}]]
+set outside [list -clock hclk -reference_pin [get_pins {u_regs.g_fifo\[5\].entry_value\[3\]$_DFF_P_/CLK}]]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
 set_input_delay {*}$outside -max 8.3 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
