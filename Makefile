@@ -223,10 +223,10 @@ ir: $(BUILD)/place.odb
 SIGNOFF_OUT := build/signoff/sfc
 
 .PHONY: signoff signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
-.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault
+.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window
 signoff: views
 	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline \
-	  check-abstract check-timing-model check-netlist-gds check-mbist-fault maps
+	  check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window maps
 
 # A recording run passes SIGNOFF_FLAGS=--record, which writes the main
 # figures to runs/signoff.csv for later runs to be held to. A release run
@@ -264,6 +264,9 @@ check-netlist-gds:
 check-mbist-fault:
 	$(PYTHON) checks/mbist_fault.py $(BUILD)/final/sfc.v
 
+check-power-window:
+	$(PYTHON) checks/power_window.py
+
 # A bad input's log must hold every line that its generator printed.
 define expect_all
 	@while IFS= read -r expected; do \
@@ -298,6 +301,9 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/stuck_fail_bit.py $(BUILD)/final/sfc.v $(BUILD)/checks/stuck_fail_bit.v > $(BUILD)/checks/stuck_fail_bit.txt
 	! $(PYTHON) checks/mbist_fault.py $(BUILD)/checks/stuck_fail_bit.v --work $(BUILD)/checks/mbist_fault_bad > $(BUILD)/checks/stuck_fail_bit.log
 	$(call expect_all,stuck_fail_bit)
+	$(PYTHON) tests/cases/checks/shift_power_window.py signoff/sfc.toml $(BUILD)/checks/shifted_window.toml > $(BUILD)/checks/shifted_window.txt
+	! $(PYTHON) checks/power_window.py $(BUILD)/checks/shifted_window.toml --work $(BUILD)/checks/power_window_bad > $(BUILD)/checks/shifted_window.log
+	$(call expect_all,shifted_window)
 
 # CORRELATION
 # The ECO stage's endpoint slacks from its last extraction beside sign-off's.

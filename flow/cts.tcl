@@ -146,8 +146,9 @@ set_propagated_clock [all_clocks]
 # that clocks the gate of the macro's capture registers, placed at the
 # macro's A_CLK pin. The macro and its capture registers then share the tree
 # down to that gate, and the buffer chain is lengthened below until the
-# macro's clock arrives with the registers'.
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+# macro's clock arrives with the registers'. The chain only adds delay at
+# light load, so it is made of buf_2.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 proc capture_gate {macro} {
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
@@ -237,6 +238,48 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "clock fanout: $splits buffers split"
 repair_clock_nets -max_wire_length 500
 detailed_placement
+
+# CLOCK BUFFER SIZES
+# The tree builder takes buf_8 for every buffer it places, although most of
+# them drive about five register clock pins within 50 um. In run 28 the
+# 2,595 tree buffers and 248 delay buffers of clk_px drew 27.5 mW, 86% of the
+# clock network. Each of them is given the smallest of buf_2, buf_4 and buf_8
+# whose output and load pins stay under 0.17 ns of slew at slow, which is
+# about 0.11 ns at typical. A buf_2 takes a quarter of a buf_8's internal
+# energy, and its input loads the level above with 2.6 fF instead of 8.6 fF.
+# At light load the two have about the same delay, so the balance holds.
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_slew_target 0.17
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  if {[regexp {^clkbuf_0_} [$inst getName]]} continue
+  lappend tree_buffers [$inst getName]
+  replace_cell [$inst getName] sg13g2_buf_2
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach name $tree_buffers {
+    set output [get_pins $name/X]
+    set worst [get_property $output slew_max]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $clock_slew_target} continue
+    set size [lsearch $clock_sizes [get_property [get_cells $name] ref_name]]
+    if {$size == [llength $clock_sizes] - 1} continue
+    replace_cell $name [lindex $clock_sizes [expr {$size + 1}]]
+    incr upsized
+  }
+  puts "clock buffer sizes: pass $pass, $upsized buffers upsized"
+  if {$upsized == 0} break
+}
+set counts [dict create]
+foreach name $tree_buffers { dict incr counts [get_property [get_cells $name] ref_name] }
+puts "clock buffer sizes: $counts"
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so

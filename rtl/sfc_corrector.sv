@@ -134,7 +134,10 @@ module sfc_corrector #(
   // GATHER STAGE
   logic         gather_valid;
   logic [9:0]   gather_x;
-  logic [SELECT_WIDTH-1:0] column_select [14];
+  logic [SELECT_WIDTH-1:0] column_select [14];   // ring slot
+  logic [SELECT_WIDTH-1:0] oldest_slot;           // ring slot of column x-H
+  logic [SELECT_WIDTH-1:0] first_slot;            // the same after the column enters
+  logic [WINDOW_COLUMNS-1:0] slot_clk;
   logic [1:0]   row_select [14];
   logic [41:0]  gathered;
 
@@ -373,6 +376,17 @@ module sfc_corrector #(
   assign middle_in = buffer_dout[{!enter_pair, enter_column[0]}];
 
   // SELECT COMPUTATION
+  // A window column is held in a ring slot, so the select of window column c
+  // is slot (first_slot + c) mod WINDOW_COLUMNS.
+  function automatic logic [SELECT_WIDTH-1:0] ring_slot(input logic [SELECT_WIDTH-1:0] column);
+    logic [SELECT_WIDTH:0] sum;
+    sum = {1'b0, column} + {1'b0, first_slot};
+    if (sum >= (SELECT_WIDTH+1)'(WINDOW_COLUMNS)) begin
+      sum = sum - (SELECT_WIDTH+1)'(WINDOW_COLUMNS);
+    end
+    return sum[SELECT_WIDTH-1:0];
+  endfunction
+
   logic select_clk;
 
   sfc_clock_gate u_select_gate (
@@ -397,11 +411,11 @@ module sfc_corrector #(
 
     always_ff @(posedge select_clk) begin
       if (target < lower) begin
-        column_select[s] <= enter_low;
+        column_select[s] <= ring_slot(enter_low);
       end else if (target > upper) begin
-        column_select[s] <= enter_high;
+        column_select[s] <= ring_slot(enter_high);
       end else begin
-        column_select[s] <= target[SELECT_WIDTH-1:0];
+        column_select[s] <= ring_slot(target[SELECT_WIDTH-1:0]);
       end
 
       if (negative && !top_clamp) begin
@@ -426,26 +440,42 @@ module sfc_corrector #(
     end
   end
 
+  // WINDOW RING
+  // An entering column overwrites the oldest one in its ring slot instead of
+  // shifting the window, so each slot is clocked once in WINDOW_COLUMNS
+  // columns. Every slot has its own clock gate across the 42 slices.
+  assign first_slot = (oldest_slot == SELECT_WIDTH'(WINDOW_COLUMNS - 1)) ? '0 : oldest_slot + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_slot <= '0;
+    end else if (enter_valid) begin
+      oldest_slot <= first_slot;
+    end
+  end
+
+  for (genvar k = 0; k < WINDOW_COLUMNS; k++) begin : g_slot
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enter_valid & (oldest_slot == SELECT_WIDTH'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[k])
+    );
+  end
+
   // WINDOW AND GATHER
-  // Each code bit owns a 3 x WINDOW_COLUMNS slice with its own clock gate,
-  // so a slice and its multiplexer can be placed as one compact group.
+  // Each code bit owns a 3 x WINDOW_COLUMNS slice and its multiplexer.
   for (genvar p = 0; p < 42; p++) begin : g_slice
-    logic                      slice_clk;
     logic [WINDOW_COLUMNS-1:0] top_row;
     logic [WINDOW_COLUMNS-1:0] middle_row;
     logic [WINDOW_COLUMNS-1:0] bottom_row;
 
-    sfc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (enter_valid),
-      .scan_en   (scan_en),
-      .gated_clk (slice_clk)
-    );
-
-    always_ff @(posedge slice_clk) begin
-      top_row    <= {top_in[p], top_row[WINDOW_COLUMNS-1:1]};
-      middle_row <= {middle_in[p], middle_row[WINDOW_COLUMNS-1:1]};
-      bottom_row <= {enter_code[p], bottom_row[WINDOW_COLUMNS-1:1]};
+    for (genvar k = 0; k < WINDOW_COLUMNS; k++) begin : g_column
+      always_ff @(posedge slot_clk[k]) begin
+        top_row[k]    <= top_in[p];
+        middle_row[k] <= middle_in[p];
+        bottom_row[k] <= enter_code[p];
+      end
     end
 
     sfc_gather #(

@@ -2,7 +2,7 @@
 module sfc_gather #(
   parameter int WINDOW_COLUMNS = 17
 ) (
-  input  logic [WINDOW_COLUMNS-1:0]         top,            // row y-1, column x-H in bit 0
+  input  logic [WINDOW_COLUMNS-1:0]         top,            // row y-1, one bit per ring slot
   input  logic [WINDOW_COLUMNS-1:0]         middle,         // row y
   input  logic [WINDOW_COLUMNS-1:0]         bottom,         // row y+1
   input  logic [$clog2(WINDOW_COLUMNS)-1:0] column_select,

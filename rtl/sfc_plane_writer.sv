@@ -66,9 +66,8 @@ module sfc_plane_writer (
 
   // STAGING
   logic                        bank_full;
-  logic                        collect_clk;
   logic                        hold_clk;
-  logic [BANK_BITS-PLANES-1:0] collect_bank;   // last 31 pixels
+  logic [PLANES-1:0]           collect_word [PIXELS-1];
   logic [BANK_BITS-1:0]        collect_next;
   logic [BANK_BITS-1:0]        hold_bank;
   logic                        hold_half;       // half of the line being filled
@@ -160,18 +159,30 @@ module sfc_plane_writer (
   end
 
   // STAGING
-  // The collecting bank shifts one code word in per pixel and the hold bank
-  // takes it together with the 32nd pixel, so pixel x mod 32 lands at word
-  // x mod 32 without a write decoder. The collecting bank needs 31 words.
+  // Pixel x mod 32 is written into word x mod 32 of the collecting bank, and
+  // each word has a clock gate of its own, so a word is clocked once in 32
+  // pixels. Lines are admitted whole, so words 0 to 30 always hold the
+  // current group when the hold bank takes them with the 32nd pixel.
   assign bank_full = out_valid & (out_x[4:0] == 5'd31);
-  assign collect_next = {out_bits, collect_bank};
 
-  sfc_clock_gate u_collect_gate (
-    .clk       (clk),
-    .enable    (out_valid),
-    .scan_en   (scan_en),
-    .gated_clk (collect_clk)
-  );
+  for (genvar j = 0; j < PIXELS - 1; j++) begin : g_collect
+    logic word_clk;
+
+    sfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_valid & (out_x[4:0] == 5'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      collect_word[j] <= out_bits;
+    end
+
+    assign collect_next[j * PLANES +: PLANES] = collect_word[j];
+  end
+
+  assign collect_next[BANK_BITS-1 -: PLANES] = out_bits;
 
   sfc_clock_gate u_hold_gate (
     .clk       (clk),
@@ -179,10 +190,6 @@ module sfc_plane_writer (
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
-
-  always_ff @(posedge collect_clk) begin
-    collect_bank <= collect_next[BANK_BITS-1:PLANES];
-  end
 
   always_ff @(posedge hold_clk) begin
     hold_bank <= collect_next;

@@ -93,12 +93,17 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 # POWER AND DROP
-# The workload run gives the activity. Each rail is fed only at its five
-# TopMetal1 taps, three on the north edge and two on the south, at the centre
-# of each tap pin.
+# The workload run gives the activity, read over its traffic: from the edge
+# of the first pixel transfer to the end of the cycle of the last plane word.
+# The bus setup before the first pixel is left out. make power-window prints
+# the two edges from the same run (52,431.636 ns and 511,538.271 ns at
+# 8.333 ns). Each rail is fed only at its five TopMetal1 taps, three on the
+# north edge and two on the south, at the centre of each tap pin.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = 52431.636
+to_ns = 511546.604
 sources.VDD = [
   ["TopMetal1", 262.32, 2028.58],
   ["TopMetal1", 1115.76, 2028.58],
