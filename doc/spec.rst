@@ -161,9 +161,14 @@ frame produces no output.
 
 This implementation has ``WINDOW_COLUMNS`` = 13, so H = 6 (see the run
 records for the cell count that set it). The window is ``3 x WINDOW_COLUMNS``
-code words. It shifts when a column
-enters and during the flush at the end of a line, so an upstream bubble holds
-it.
+code words, held as a ring of ``WINDOW_COLUMNS`` slots. A column enters when
+the code of its pixel arrives and during the flush at the end of a line, so an
+upstream bubble holds the window. An entering column overwrites the oldest
+one in its slot, and the slot pointer then advances, so each slot is clocked
+once in ``WINDOW_COLUMNS`` columns. The column select is registered as a slot:
+window column c (c = 0 for column x-H) is slot (s + c) mod ``WINDOW_COLUMNS``,
+where s is the slot of column x-H after the entering column is written. Each
+slot has its own clock gate across the 42 slices.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -187,8 +192,11 @@ Plane buffers
 Plane p is kept in PLANE(p mod 4) at local index ``p >> 2``. A line takes 176
 words in PLANE0 and PLANE1 and 160 in PLANE2 and PLANE3. The word address is
 ``{half, (p >> 2) * 16 + w}``, where ``half`` (address bit 8) alternates
-between output lines. Staging collects 31 pixels of all 42 planes in a shift
-register, and the 32nd pixel moves the whole group into a hold bank. The hold
+between output lines. Staging collects pixels 0 to 30 of a group of 32 in a
+bank of 31 words, pixel x mod 32 in word x mod 32, each word behind its own
+clock gate, so a word is clocked once in 32 pixels. Lines are admitted whole,
+so the 32nd pixel always finds words 0 to 30 filled by its own group, and it
+moves them with itself into a hold bank. The hold
 bank is written as 32-bit halves under the bit mask (bits 31:0 for pixels 0 to
 31 of a word), 11 writes a macro per 32 pixels, while the next group collects.
 Each macro writes in every cycle in which it is not read, and a read always

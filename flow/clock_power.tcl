@@ -34,7 +34,7 @@ set block [ord::get_db_block]
 set rates {clk_px 2.4e8 hclk 1.2e8 tck 4.0e7}
 set levels [dict create]
 set out [open $::env(OUT) w]
-puts $out "clock\tlevel\tinstance\tcell\tfanout\tduty\tinternal_mw\tswitching_mw"
+puts $out "clock\tlevel\tinstance\tcell\tfanout\tduty\tinternal_mw\tswitching_mw\tpin_ff\tload_ff"
 foreach port {clk_px hclk tck} {
   set front [list [list [[$block findBTerm $port] getNet] 1.0 0]]
   while {[llength $front]} {
@@ -70,16 +70,40 @@ foreach port {clk_px hclk tck} {
 }
 
 # POWER
+# A net's switching power is half its capacitance times the supply squared
+# times its transitions per second, which gives the load that each level
+# switches. The pin part is the Liberty's, and the rest is wire.
+set supply 1.2
 set clock_internal 0.0
 set clock_switching 0.0
+set level_table [dict create]
 foreach record $records {
   lassign $record port level inst cell fanout duty
   lassign [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] internal switching leakage total
-  puts $out [format "%s\t%d\t%s\t%s\t%d\t%.4f\t%.5f\t%.5f" $port $level [$inst getName] $cell $fanout $duty [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+  set pin_load 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [get_nets -of_objects [get_pins "[$inst getName]/[[$output getMTerm] getName]"]]
+    set pin_load [expr {$pin_load + [$net pin_capacitance [sta::cmd_scene] max]}]
+  }
+  set load 0.0
+  if {$duty > 0} { set load [expr {2.0 * $switching / ($supply * $supply * [dict get $rates $port] * $duty)}] }
+  puts $out [format "%s\t%d\t%s\t%s\t%d\t%.4f\t%.5f\t%.5f\t%.2f\t%.2f" $port $level [$inst getName] $cell $fanout $duty [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$pin_load * 1e15}] [expr {$load * 1e15}]]
   set clock_internal [expr {$clock_internal + $internal}]
   set clock_switching [expr {$clock_switching + $switching}]
+  set key "$port $level"
+  if {![dict exists $level_table $key]} { dict set level_table $key {0 0 0 0 0.0 0.0 0.0 0.0} }
+  lassign [dict get $level_table $key] buffers gates sinks macro_buffers pins loads power_internal power_switching
+  if {$cell eq "sg13g2_slgcp_1"} { incr gates } elseif {[string match clkbuf_macro* [$inst getName]]} { incr macro_buffers } else { incr buffers }
+  dict set level_table $key [list $buffers $gates [expr {$sinks + $fanout}] $macro_buffers [expr {$pins + $pin_load}] [expr {$loads + $load}] [expr {$power_internal + $internal}] [expr {$power_switching + $switching}]]
 }
 close $out
+puts [format "%-6s %5s %7s %5s %7s %6s %9s %9s %9s %9s" clock level buffers gates macro loads pin_pf wire_pf int_mw sw_mw]
+foreach key [lsort -dictionary [dict keys $level_table]] {
+  lassign $key port level
+  lassign [dict get $level_table $key] buffers gates sinks macro_buffers pins loads power_internal power_switching
+  puts [format "%-6s %5d %7d %5d %7d %6d %9.3f %9.3f %9.3f %9.3f" $port $level $buffers $gates $macro_buffers $sinks [expr {$pins * 1e12}] [expr {($loads - $pins) * 1e12}] [expr {$power_internal * 1e3}] [expr {$power_switching * 1e3}]]
+}
 set sequential 0.0
 set flops 0
 foreach inst [get_cells -hierarchical *] {

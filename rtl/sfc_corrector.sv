@@ -402,6 +402,7 @@ module sfc_corrector #(
     logic signed [6:0] upper;
     logic              negative;
     logic              positive;
+    logic [SELECT_WIDTH-1:0] column;
 
     assign target   = 7'(HALF) + {{2{disp_dx[5*s+4]}}, disp_dx[5*s +: 5]};
     assign lower    = {{(7-SELECT_WIDTH){1'b0}}, enter_low};
@@ -409,14 +410,18 @@ module sfc_corrector #(
     assign negative = disp_dy[2*s+1];
     assign positive = !disp_dy[2*s+1] && disp_dy[2*s];
 
-    always_ff @(posedge select_clk) begin
+    always_comb begin
       if (target < lower) begin
-        column_select[s] <= ring_slot(enter_low);
+        column = enter_low;
       end else if (target > upper) begin
-        column_select[s] <= ring_slot(enter_high);
+        column = enter_high;
       end else begin
-        column_select[s] <= ring_slot(target[SELECT_WIDTH-1:0]);
+        column = target[SELECT_WIDTH-1:0];
       end
+    end
+
+    always_ff @(posedge select_clk) begin
+      column_select[s] <= ring_slot(column);
 
       if (negative && !top_clamp) begin
         row_select[s] <= 2'd0;
@@ -471,11 +476,19 @@ module sfc_corrector #(
     logic [WINDOW_COLUMNS-1:0] bottom_row;
 
     for (genvar k = 0; k < WINDOW_COLUMNS; k++) begin : g_column
+      logic top_bit;
+      logic middle_bit;
+      logic bottom_bit;
+
       always_ff @(posedge slot_clk[k]) begin
-        top_row[k]    <= top_in[p];
-        middle_row[k] <= middle_in[p];
-        bottom_row[k] <= enter_code[p];
+        top_bit    <= top_in[p];
+        middle_bit <= middle_in[p];
+        bottom_bit <= enter_code[p];
       end
+
+      assign top_row[k]    = top_bit;
+      assign middle_row[k] = middle_bit;
+      assign bottom_row[k] = bottom_bit;
     end
 
     sfc_gather #(

@@ -67,7 +67,6 @@ module sfc_plane_writer (
   // STAGING
   logic                        bank_full;
   logic                        hold_clk;
-  logic [PLANES-1:0]           collect_word [PIXELS-1];
   logic [BANK_BITS-1:0]        collect_next;
   logic [BANK_BITS-1:0]        hold_bank;
   logic                        hold_half;       // half of the line being filled
@@ -166,7 +165,8 @@ module sfc_plane_writer (
   assign bank_full = out_valid & (out_x[4:0] == 5'd31);
 
   for (genvar j = 0; j < PIXELS - 1; j++) begin : g_collect
-    logic word_clk;
+    logic              word_clk;
+    logic [PLANES-1:0] word;
 
     sfc_clock_gate u_gate (
       .clk       (clk),
@@ -176,10 +176,10 @@ module sfc_plane_writer (
     );
 
     always_ff @(posedge word_clk) begin
-      collect_word[j] <= out_bits;
+      word <= out_bits;
     end
 
-    assign collect_next[j * PLANES +: PLANES] = collect_word[j];
+    assign collect_next[j * PLANES +: PLANES] = word;
   end
 
   assign collect_next[BANK_BITS-1 -: PLANES] = out_bits;
