@@ -134,9 +134,18 @@ puts "macro clocks: [llength $macro_clock_pins] pins taken off the tree"
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree too, so leaves take at most
 # eight sinks. The clock gates form the tree builder's macro tree, which is
-# clustered as tightly as the registers.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+# clustered as tightly as the registers. The tree builder balances with the
+# buffers that it is given, and with buf_8 in its list it placed buf_8 at
+# every level: in run 28 the 2,595 tree buffers and 248 delay buffers of
+# clk_px drew 27.5 mW, most of them driving five register pins over 50 um.
+# Sink clusters now take buf_2 and may span 80 um, and long segments buf_4.
+# Branch buffers take the root's buf_8. With a buf_4 root the branches were
+# buf_4 too, and clock pins reached 0.18 ns of slew at typical against the
+# 0.15 ns limit. Swapping sizes after the tree was built left the TABLE
+# macros' clocks 0.3 ns ahead of their address registers.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -239,47 +248,6 @@ puts "clock fanout: $splits buffers split"
 repair_clock_nets -max_wire_length 500
 detailed_placement
 
-# CLOCK BUFFER SIZES
-# The tree builder takes buf_8 for every buffer it places, although most of
-# them drive about five register clock pins within 50 um. In run 28 the
-# 2,595 tree buffers and 248 delay buffers of clk_px drew 27.5 mW, 86% of the
-# clock network. Each of them is given the smallest of buf_2, buf_4 and buf_8
-# whose output and load pins stay under 0.17 ns of slew at slow, which is
-# about 0.11 ns at typical. A buf_2 takes a quarter of a buf_8's internal
-# energy, and its input loads the level above with 2.6 fF instead of 8.6 fF.
-# At light load the two have about the same delay, so the balance holds.
-set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_slew_target 0.17
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
-  if {[regexp {^clkbuf_0_} [$inst getName]]} continue
-  lappend tree_buffers [$inst getName]
-  replace_cell [$inst getName] sg13g2_buf_2
-}
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set upsized 0
-  foreach name $tree_buffers {
-    set output [get_pins $name/X]
-    set worst [get_property $output slew_max]
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      set slew [get_property $load slew_max]
-      if {$slew > $worst} { set worst $slew }
-    }
-    if {$worst <= $clock_slew_target} continue
-    set size [lsearch $clock_sizes [get_property [get_cells $name] ref_name]]
-    if {$size == [llength $clock_sizes] - 1} continue
-    replace_cell $name [lindex $clock_sizes [expr {$size + 1}]]
-    incr upsized
-  }
-  puts "clock buffer sizes: pass $pass, $upsized buffers upsized"
-  if {$upsized == 0} break
-}
-set counts [dict create]
-foreach name $tree_buffers { dict incr counts [get_property [get_cells $name] ref_name] }
-puts "clock buffer sizes: $counts"
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so

@@ -94,11 +94,12 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 # POWER AND DROP
 # The workload run gives the activity, read over its traffic: from the edge
-# of the first pixel transfer to the end of the cycle of the last plane word.
-# The bus setup before the first pixel is left out. make power-window prints
-# the two edges from the same run (52,431.636 ns and 511,538.271 ns at
-# 8.333 ns). Each rail is fed only at its five TopMetal1 taps, three on the
-# north edge and two on the south, at the centre of each tap pin.
+# of the first pixel transfer to the end of the cycle of the last plane word
+# (52,431.636 ns and 511,538.271 + 8.333 ns). The bus setup before the first
+# pixel is left out. make check-power-window finds both edges in the same
+# run and fails when they differ from these. Each rail is fed only at its
+# five TopMetal1 taps, three on the north edge and two on the south, at the
+# centre of each tap pin.
 [power]
 mode = "func"
 workload = "test=workload"
