@@ -11,7 +11,15 @@ changes made while taking the design to layout (clock gate clones, the MBIST
 engine's reset, the placement of the table loops and port buffers, and the
 narrower rail stacks), found four more (R3-1 to R3-4). Faults found in the
 layout runs and the hand-off views are R4-1 to R4-7, and those found in the
-hand-off of release 1.0, read as the chip takes it, are R5-1 to R5-4.
+hand-off of release 1.0, read as the chip takes it, are R5-1 to R5-4. The
+clock power changes of release 1.2 (the addressed collecting bank, the
+window ring with its slot gates and the clock tree's buffer sizes) were
+reviewed the same way by a reviewer who had no part in them, who ran the
+release 1.1 and changed plane writer and corrector side by side under random
+resets, bubbles, flushes and back-pressure for about two million cycles at
+each of four seeds with ``WINDOW_COLUMNS`` at 13, 15, 17 and 25, and found no
+difference at any output or macro pin. That harness is not kept in the
+repository. The review's findings are R6-1 to R6-3.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -332,3 +340,34 @@ are kept with the runs.
      - ``make maps`` writes into the build folder and ``make maps-commit``
        copies the maps into the tree for a release commit.
      - ``git status`` after the release run of release 1.1.
+   * - R6-1 Clock buffer sizes changed after the tree was balanced
+     - The first form of the change swapped every buf_8 of the built tree to
+       the smallest size that held 0.17 ns of slew at slow. A buf_2 is 35 to
+       86 ps slower than a buf_8 at 20 to 49 fF, so each branch slowed by a
+       different amount. Replayed on release 1.1's tree, the TABLE_G macro's
+       clock moved from 0.09 ns after its address register to 0.38 ns
+       before it, the address loop read -0.44 ns of setup at slow, and the
+       worst hold was -0.37 ns.
+     - serious
+     - The tree builder is given buf_2 for its sink clusters and buf_4 for
+       its segments, so it balances the sizes that it places, and nothing
+       is resized after it. The tree's branches keep the root's buf_8.
+     - The clock tree stage's macro clock report (TABLE macros within
+       0.03 to 0.07 ns of their address registers at slow), and sign-off's
+       setup, hold and clock checks in every mode at slow and fast (run 29).
+   * - R6-2 The sizing loop could stop with a slew over its target
+     - The loop ran four passes and skipped a buf_8 that still exceeded the
+       target without failing. In the replay the last pass still changed two
+       buffers whose drivers were not checked again.
+     - minor
+     - The sizing step was removed with R6-1.
+     - Sign-off's clock-pin slew at typical (run 29).
+   * - R6-3 Documents described the shift registers
+     - The specification still described a shifting collecting bank and
+       window and a staging gate of 1,302 registers, the sign-off
+       configuration named a make target that does not exist, and the clock
+       tree stage named the window slice's gate as its reference.
+     - minor
+     - The specification's sections Corrector, Plane buffers, Clock trees
+       and Size and the comments follow the new design.
+     - Reading of the documents against the RTL.

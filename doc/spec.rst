@@ -404,12 +404,35 @@ Clock trees
 -----------
 
 Each clock has one tree from its pin, built at most eight sinks to a buffer
-(the kit's fanout limit). A clock gate with more than 64 registers is split
-in the layout into clones, one for each group of at most 32 neighbouring
-registers within a 100 um tile, so that every gated branch is about as deep
-as a window slice's; the plane writer's two staging gates (1,302 and 1,351
-registers) and the MBIST collars' gate are split this way. The clones share
-the gate's enable and test enable.
+(the kit's fanout limit). Sink clusters are driven by buf_2 and span up to
+80 um, long segments take buf_4, and the root and branch buffers buf_8. The
+tree builder balances the tree with the sizes that it places, and nothing is
+resized afterwards. A clock gate with more than 64 registers is split in the
+layout into clones, one for each group of at most 32 neighbouring registers
+within a 100 um tile, so that every gated branch is about as deep as a
+collecting word's. The plane writer's hold bank gate (1,351 registers), the
+window's 13 slot gates (126 registers each, one slot of every slice) and the
+MBIST collars' gate are split this way, while the 31 collecting word gates
+(42 registers each) are not. The clones share the gate's enable and test
+enable.
+
+Registers are gated wherever a group is written together and seldom. The
+gates that carry most of the load are:
+
+==========================  =====  ==========  =================================
+gate                        count  registers   enable
+==========================  =====  ==========  =================================
+window slot                 13     126 each    a column enters into the slot
+collecting word             31     42 each     a valid pixel with x mod 32 = j
+hold bank                   1      1,351       the 32nd valid pixel of a group
+read capture                14     16 to 64    the macro's read of the last
+                                               cycle
+corrector output, select    2      42, 84      a valid gather, an entering
+                                               column
+MBIST collars               1      264         MBIST runs
+frame parameters            2      112, 624    a snapshot, a frame start
+settings and FIFO words     40     16 to 44    a bus write to the word (hclk)
+==========================  =====  ==========  =================================
 
 The macros' clock pins are left out while the tree is built. Each macro is
 then clocked from the net that feeds the clock gate of its own capture
@@ -522,6 +545,23 @@ repair buffers at placement, 2,128 build fanout trees (the scan enable's
 included), 3,165 are repeaters on 630 wires longer than 898 um and on slew
 and capacitance misses, and 850 were kept from the repairs of timing-driven
 global placement.
+
+Power
+-----
+
+Power is the sign-off's figure for the final netlist with its extracted
+parasitics at the typical corner, with the activity of the bench's
+``workload`` run: 48 lines in three short frames at 14 subfields, vectors at
+the clamp and every macro at its full access rate. The figure covers the
+run's traffic, from the clock edge of the first pixel transfer (52,431.6 ns)
+to the end of the cycle of the last plane word (511,546.6 ns), 55,097
+cycles. The bus setup before the first pixel draws little and is left out.
+Averaged over the whole run, release 1.1 read 112.5 mW, and over the traffic
+125.1 mW. ``make check-power-window`` finds both edges in the same run with
+the sign-off's seed and fails when ``signoff/sfc.toml`` states others. The
+drop and current maps are made at the traffic figure, which is the higher.
+
+POWER_TABLE
 
 Power grid
 ----------

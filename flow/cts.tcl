@@ -13,12 +13,12 @@ set_routing_layers -signal $signal_bottom-$signal_top
 # CLOCK GATE CLONES
 # A clock gate with more than 64 registers is split into clones, one for each
 # group of at most 32 neighbouring registers within a 100 um tile, so that
-# every gated branch is about as deep as a window slice's or a capture
-# register row's. Left whole, the plane writer's two gates of 1,300 registers
-# grew deep trees of their own, which the tree builder could only match by
-# padding the other branches with delay buffers (run 9: 1.2 ns of spread at
-# slow). Clones share the enable and scan enable nets, which are buffered
-# again below.
+# every gated branch is about as deep as a collecting word's (42 registers)
+# or a capture register row's. Left whole, the plane writer's two gates of
+# 1,300 registers grew deep trees of their own, which the tree builder could
+# only match by padding the other branches with delay buffers (run 9: 1.2 ns
+# of spread at slow). Clones share the enable and scan enable nets, which
+# are buffered again below.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_limit 64
