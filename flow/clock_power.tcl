@@ -52,13 +52,17 @@ foreach port {clk_px hclk tck} {
         if {!$gate && ![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} continue
         set output_duty $duty
         if {$gate} { set output_duty [expr {$duty * [gate_duty [$inst getName]]}] }
+        set driven 0
         foreach output [$inst getITerms] {
           if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
           set output_pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
           sta::set_power_pin_activity $output_pin [expr {[dict get $rates $port] * $output_duty}] 0.5
           set fanout [expr {[llength [[$output getNet] getITerms]] - 1}]
           lappend next [list [$output getNet] $output_duty [expr {$level + 1}] $inst $cell $fanout]
+          incr driven
         }
+        # A buffer with a floating output is a dummy load of the tree builder
+        if {!$driven} { lappend records [list $port [expr {$level + 1}] $inst $cell 0 $output_duty] }
       }
     }
     foreach item $next {
@@ -92,17 +96,25 @@ foreach record $records {
   set clock_internal [expr {$clock_internal + $internal}]
   set clock_switching [expr {$clock_switching + $switching}]
   set key "$port $level"
-  if {![dict exists $level_table $key]} { dict set level_table $key {0 0 0 0 0.0 0.0 0.0 0.0} }
-  lassign [dict get $level_table $key] buffers gates sinks macro_buffers pins loads power_internal power_switching
-  if {$cell eq "sg13g2_slgcp_1"} { incr gates } elseif {[string match clkbuf_macro* [$inst getName]]} { incr macro_buffers } else { incr buffers }
-  dict set level_table $key [list $buffers $gates [expr {$sinks + $fanout}] $macro_buffers [expr {$pins + $pin_load}] [expr {$loads + $load}] [expr {$power_internal + $internal}] [expr {$power_switching + $switching}]]
+  if {![dict exists $level_table $key]} { dict set level_table $key {0 0 0 0 0 0.0 0.0 0.0 0.0} }
+  lassign [dict get $level_table $key] buffers gates dummies sinks macro_buffers pins loads power_internal power_switching
+  if {$cell eq "sg13g2_slgcp_1"} {
+    incr gates
+  } elseif {[string match clkbuf_macro* [$inst getName]]} {
+    incr macro_buffers
+  } elseif {$fanout == 0} {
+    incr dummies
+  } else {
+    incr buffers
+  }
+  dict set level_table $key [list $buffers $gates $dummies [expr {$sinks + $fanout}] $macro_buffers [expr {$pins + $pin_load}] [expr {$loads + $load}] [expr {$power_internal + $internal}] [expr {$power_switching + $switching}]]
 }
 close $out
-puts [format "%-6s %5s %7s %5s %7s %6s %9s %9s %9s %9s" clock level buffers gates macro loads pin_pf wire_pf int_mw sw_mw]
+puts [format "%-6s %5s %7s %5s %5s %5s %6s %9s %9s %9s %9s" clock level buffers gates dummy macro loads pin_pf wire_pf int_mw sw_mw]
 foreach key [lsort -dictionary [dict keys $level_table]] {
   lassign $key port level
-  lassign [dict get $level_table $key] buffers gates sinks macro_buffers pins loads power_internal power_switching
-  puts [format "%-6s %5d %7d %5d %7d %6d %9.3f %9.3f %9.3f %9.3f" $port $level $buffers $gates $macro_buffers $sinks [expr {$pins * 1e12}] [expr {($loads - $pins) * 1e12}] [expr {$power_internal * 1e3}] [expr {$power_switching * 1e3}]]
+  lassign [dict get $level_table $key] buffers gates dummies sinks macro_buffers pins loads power_internal power_switching
+  puts [format "%-6s %5d %7d %5d %5d %5d %6d %9.3f %9.3f %9.3f %9.3f" $port $level $buffers $gates $dummies $macro_buffers $sinks [expr {$pins * 1e12}] [expr {($loads - $pins) * 1e12}] [expr {$power_internal * 1e3}] [expr {$power_switching * 1e3}]]
 }
 set sequential 0.0
 set flops 0
@@ -111,6 +123,7 @@ foreach inst [get_cells -hierarchical *] {
   set sequential [expr {$sequential + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
   incr flops
 }
-puts [format "clock network: %d cells, internal %.2f mW, switching %.2f mW, total %.2f mW" [llength $records] [expr {$clock_internal * 1e3}] [expr {$clock_switching * 1e3}] [expr {($clock_internal + $clock_switching) * 1e3}]]
+set dummy_loads [llength [lsearch -all -index 4 -exact $records 0]]
+puts [format "clock network: %d cells (%d dummy loads), internal %.2f mW, switching %.2f mW, total %.2f mW" [llength $records] $dummy_loads [expr {$clock_internal * 1e3}] [expr {$clock_switching * 1e3}] [expr {($clock_internal + $clock_switching) * 1e3}]]
 puts [format "registers: %d, %.2f mW" $flops [expr {$sequential * 1e3}]]
 exit
