@@ -263,15 +263,27 @@ report_clock_latency > $build/reports/cts_latency.txt
 # A buffer is added in front of a macro's clock pins while its clock arrives
 # more than half a buffer earlier than the mean of its capture registers at
 # the slow corner. The macro's read path and the DR-10 address loop close on
-# the same edge, so neither side gets useful skew.
+# the same edge, so neither side gets useful skew. A TABLE macro is held to
+# the mean of its capture registers and of the registers that start its
+# address paths together: in run 29 the lane registers of the loop were
+# clocked up to 0.37 ns after the capture registers, the macro's clock came
+# 0.08 to 0.19 ns ahead of its address registers, and the TABLE_R loop ended
+# the ECO's first round at +0.007 ns.
 proc capture_mean {macro} {
-  set sum 0.0
-  set count 0
+  set registers [dict create]
   foreach flop [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -only_cells] {
-    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
-    incr count
+    dict set registers [get_full_name $flop] $flop
   }
-  return [expr {$sum / $count}]
+  if {[string match u_table_* [$macro getName]]} {
+    foreach flop [get_fanin -to [get_pins [$macro getName]/A_ADDR*] -startpoints_only -only_cells] {
+      if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
+    }
+  }
+  set sum 0.0
+  dict for {name flop} $registers {
+    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
+  }
+  return [expr {$sum / [dict size $registers]}]
 }
 set added 0
 for {set pass 0} {$pass < 8} {incr pass} {
