@@ -289,6 +289,70 @@ proc drive_long_wires {} {
   puts "eco: $count strong buffers on long routed wires"
 }
 
+# TABLE CLOCKS ON THE ROUTED LAYOUT
+# The clock tree stage balances each macro's clock chain on placement
+# estimates. Routed, run 29's chain of seven buf_2 in front of TABLE_R came
+# out 0.62 ns faster than its estimate and the loop's lane registers only
+# 0.33 ns faster, so TABLE_R was clocked 0.45 ns ahead of the register that
+# starts its worst address path, and the ECO could not hold the DR-10 loop.
+# Each round therefore lengthens a TABLE macro's chain, one buf_2 at a
+# time, while its extracted clock arrives more than half a chain buffer
+# ahead of the mean of its capture and address registers.
+proc table_register_mean {macro} {
+  set registers [dict create]
+  foreach flop [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -only_cells] {
+    dict set registers [get_full_name $flop] $flop
+  }
+  foreach flop [get_fanin -to [get_pins $macro/A_ADDR*] -startpoints_only -only_cells] {
+    if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
+  }
+  set sum 0.0
+  dict for {name flop} $registers {
+    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
+  }
+  return [expr {$sum / [dict size $registers]}]
+}
+
+proc balance_table_clocks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![string match u_table_* [$macro getName]]} continue
+    set name [$macro getName]
+    for {set step 0} {$step < 6} {incr step} {
+      set clock_net [[$macro findITerm A_CLK] getNet]
+      set last ""
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} { set last [$iterm getInst] }
+      }
+      if {$last eq "" || ![string match clkbuf_macro_* [$last getName]]} {
+        error "eco: no clock chain buffer drives $name/A_CLK"
+      }
+      set delay [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+      set early [expr {[table_register_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+      if {$early < $delay / 2} break
+      set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "clkbuf_macro_[string map {. _} $name]_*"]]
+      set buffer [odb::dbInst_create $block $master "clkbuf_macro_[string map {. _} $name]_$index"]
+      set net [odb::dbNet_create $block "clk_macro_[string map {. _} $name]_$index"]
+      $net setSigType CLOCK
+      foreach pin [$clock_net getITerms] {
+        if {[$pin getInst] eq $last} continue
+        $pin disconnect
+        $pin connect $net
+      }
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm X] connect $net
+      lassign [$last getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      puts [format "eco: %s clocked %.3f ns ahead of its registers, chain buffer %d added" $name $early $index]
+    }
+  }
+  return $added
+}
+
 # REPAIR ROUND
 # The round repairs the extracted layout at both corners and then routes only
 # what it changed: new cells are legalized with every other cell locked, the
@@ -325,6 +389,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set_route_layers
   global_route -start_incremental
   drive_long_wires
+  balance_table_clocks
 
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp -skip_pin_swap
