@@ -19,7 +19,8 @@ release 1.1 and changed plane writer and corrector side by side under random
 resets, bubbles, flushes and back-pressure for about two million cycles at
 each of four seeds with ``WINDOW_COLUMNS`` at 13, 15, 17 and 25, and found no
 difference at any output or macro pin. That harness is not kept in the
-repository. The review's findings are R6-1 to R6-3.
+repository. The review's findings are R6-1 to R6-3, and R6-4 is a fault
+that run 29 found in the changed layout.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -352,16 +353,19 @@ are kept with the runs.
      - The tree builder is given buf_2 for its sink clusters and buf_4 for
        its segments, so it balances the sizes that it places, and nothing
        is resized after it. The tree's branches keep the root's buf_8.
-     - The clock tree stage's macro clock report (TABLE macros within
-       0.03 to 0.07 ns of their address registers at slow), and sign-off's
-       setup, hold and clock checks in every mode at slow and fast (run 29).
+     - The clock tree stage's macro clock report (on release 1.1's
+       placement the TABLE macros came 0.03 to 0.07 ns after their address
+       registers at slow), and sign-off's setup, hold and clock checks in
+       every mode at slow and fast on the recording run of release 1.2,
+       which has not been made.
    * - R6-2 The sizing loop could stop with a slew over its target
      - The loop ran four passes and skipped a buf_8 that still exceeded the
        target without failing. In the replay the last pass still changed two
        buffers whose drivers were not checked again.
      - minor
      - The sizing step was removed with R6-1.
-     - Sign-off's clock-pin slew at typical (run 29).
+     - Sign-off's clock-pin slew at typical on the recording run of
+       release 1.2, which has not been made.
    * - R6-3 Documents described the shift registers
      - The specification still described a shifting collecting bank and
        window and a staging gate of 1,302 registers, the sign-off
@@ -371,3 +375,21 @@ are kept with the runs.
      - The specification's sections Corrector, Plane buffers, Clock trees
        and Size and the comments follow the new design.
      - Reading of the documents against the RTL.
+   * - R6-4 TABLE macros clocked ahead of their address registers
+     - With buf_2 sink clusters the error loop's lane registers, on the
+       ungated tree, arrived up to 0.37 ns after the TABLE macros' capture
+       registers, which sit below a clock gate. Balanced to the capture
+       registers alone, the macros came 0.08 to 0.19 ns ahead of their
+       address registers at the clock tree stage, and once routed TABLE_R
+       came 0.45 ns ahead of the register that starts its worst address
+       path, because its clock path, which ends in a chain of seven buf_2,
+       ran 0.62 ns faster than its estimate and the register's only 0.26 ns
+       faster. The ECO could not hold the loop and stopped at -0.423 ns
+       (run 29).
+     - serious
+     - A TABLE macro's clock is balanced to the mean of its capture and
+       address registers at the clock tree stage, and each ECO round
+       lengthens its chain again while the extracted clock arrives more
+       than half a chain buffer ahead of that mean.
+     - The ECO's rounds and sign-off's setup at slow on run 30 and on the
+       recording run of release 1.2.

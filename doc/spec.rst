@@ -438,7 +438,13 @@ The macros' clock pins are left out while the tree is built. Each macro is
 then clocked from the net that feeds the clock gate of its own capture
 registers, through a chain of clock buffers at its A_CLK pin, and the chain
 is lengthened until the macro's clock arrives with the mean of its capture
-registers at the slow corner. The macro and its capture registers therefore
+registers at the slow corner. A TABLE macro is held to the mean of its
+capture registers and the registers that start its address paths, since the
+error loop's lane registers hang on the ungated tree while the capture
+registers sit below a clock gate. The ECO stage lengthens a TABLE macro's
+chain again when its extracted clock arrives more than half a chain buffer
+ahead of that mean, because the routed chain is faster than its estimate
+(run 29). The macro and its capture registers therefore
 share the tree down to that gate, and no macro gets an early or late clock:
 the read path and the DR-10 address loop close on the same edge. The clock
 tree stage reports, for each macro at slow and fast, the latency at A_CLK, at
@@ -561,7 +567,21 @@ Averaged over the whole run, release 1.1 read 112.5 mW, and over the traffic
 the sign-off's seed and fails when ``signoff/sfc.toml`` states others. The
 drop and current maps are made at the traffic figure, which is the higher.
 
-POWER_TABLE
+The clock power changes (section Clock trees, and the ring and addressed
+staging bank above) give the figures below. The right column is run 29's
+routed layout before its ECO, since that run stopped in the ECO stage (run
+record Run 29: clock power).
+
+=====================  ==============  =========================
+figure at typical      release 1.1     clock power changes
+                       (run 28)        (run 29, routed, no ECO)
+=====================  ==============  =========================
+total                  125.1 mW        98.6 mW
+clock network          33.4 mW         19.8 mW
+registers              37.3 mW         22.1 mW
+logic                  5.6 mW          7.7 mW
+macros                 48.9 mW         48.9 mW
+=====================  ==============  =========================
 
 Power grid
 ----------

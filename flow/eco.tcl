@@ -291,10 +291,11 @@ proc drive_long_wires {} {
 
 # TABLE CLOCKS ON THE ROUTED LAYOUT
 # The clock tree stage balances each macro's clock chain on placement
-# estimates. Routed, run 29's chain of seven buf_2 in front of TABLE_R came
-# out 0.62 ns faster than its estimate and the loop's lane registers only
-# 0.33 ns faster, so TABLE_R was clocked 0.45 ns ahead of the register that
-# starts its worst address path, and the ECO could not hold the DR-10 loop.
+# estimates. Routed, run 29's clock path to TABLE_R, which ends in a chain
+# of seven buf_2, came out 0.62 ns faster than its estimate and that of the
+# loop's lane register 0.26 ns faster, so TABLE_R was clocked 0.45 ns ahead
+# of the register that starts its worst address path, and the ECO could not
+# hold the DR-10 loop.
 # Each round therefore lengthens a TABLE macro's chain, one buf_2 at a
 # time, while its extracted clock arrives more than half a chain buffer
 # ahead of the mean of its capture and address registers.
