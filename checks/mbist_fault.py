@@ -66,7 +66,8 @@ def run_tool(command, log, timeout, what):
 
 
 # BUILDS
-def build_rtl(work, timeout):
+def verilator_bench(work, top, benches, timeout, options=()):
+    """The RTL of design.json with the kit's macro models and the given bench files, built by Verilator."""
     work.mkdir(parents=True, exist_ok=True)
     try:
         design = json.loads((ROOT / "design.json").read_text())
@@ -76,15 +77,19 @@ def build_rtl(work, timeout):
     cell.write_text(GATE_CELL)
     models = [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     models += [SRAM_MODELS / f"{name}.v" for name in SRAMS]
-    sources = [cell] + models + [ROOT / name for name in design["files"]] + [INJECTOR, BENCH]
+    sources = [cell] + models + [ROOT / name for name in design["files"]] + list(benches)
     for source in sources:
         if not source.exists():
             raise CheckError(f"missing source {source}")
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--top-module", TOP, f"-I{ROOT / 'tb'}", "--Mdir", str(work / "obj"),
-               "-o", "bench"] + [str(source) for source in sources]
+               "-Wno-style", "-DFUNCTIONAL", *options, "--top-module", top, f"-I{ROOT / 'tb'}", "--Mdir",
+               str(work / "obj"), "-o", "bench"] + [str(source) for source in sources]
     run_tool(command, work / "build.log", timeout, "Verilator build")
-    return [str(work / "obj/bench")]
+    return work / "obj/bench"
+
+
+def build_rtl(work, timeout):
+    return [str(verilator_bench(work, TOP, [INJECTOR, BENCH], timeout))]
 
 
 def injected_models(work, models):

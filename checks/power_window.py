@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
 
 import argparse
-import json
 import re
 import sys
 import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import ROOT, SRAM_MODELS, SRAMS, CheckError, build_dir  # noqa: E402
-from mbist_fault import GATE_CELL, run_tool  # noqa: E402
+from scan_shift import ROOT, CheckError, build_dir  # noqa: E402
+from mbist_fault import run_tool, verilator_bench  # noqa: E402
 
 PROBE = ROOT / "checks/power_window.sv"
 BENCH = ROOT / "tb/sfc_tb.sv"
@@ -26,27 +25,12 @@ def stated_window(config):
 
 
 def measured_window(work, timeout):
-    work.mkdir(parents=True, exist_ok=True)
-    try:
-        design = json.loads((ROOT / "design.json").read_text())
-    except (OSError, ValueError) as error:
-        raise CheckError(f"cannot read design.json: {error}")
-    cell = work / "sg13g2_slgcp_1.sv"
-    cell.write_text(GATE_CELL)
-    models = [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    models += [SRAM_MODELS / f"{name}.v" for name in SRAMS]
-    sources = [cell] + models + [ROOT / name for name in design["files"]] + [BENCH, PROBE]
-    for source in sources:
-        if not source.exists():
-            raise CheckError(f"missing source {source}")
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "--top-module", "sfc_tb", f"-I{ROOT / 'tb'}", "--Mdir",
-               str(work / "obj"), "-o", "bench"] + [str(source) for source in sources]
-    run_tool(command, work / "build.log", timeout, "Verilator build")
+    bench = verilator_bench(work, "sfc_tb", [BENCH, PROBE], timeout,
+                            ["--x-initial", "unique", "--x-assign", "unique"])
     log = work / "run.log"
     # The register state before reset is random, and the crossings after it
     # shift the run by a cycle or two between seeds. Seed 1 is the sign-off's.
-    run_tool([str(work / "obj/bench"), "+verilator+seed+1", "+test=workload", f"+period_ns={PERIOD_NS}"], log, timeout,
+    run_tool([str(bench), "+verilator+seed+1", "+test=workload", f"+period_ns={PERIOD_NS}"], log, timeout,
              "workload run")
     text = log.read_text(errors="replace")
     if "BENCH PASS" not in text:

@@ -269,48 +269,17 @@ report_clock_latency > $build/reports/cts_latency.txt
 # clocked up to 0.37 ns after the capture registers, the macro's clock came
 # 0.08 to 0.19 ns ahead of its address registers, and the TABLE_R loop ended
 # the ECO's first round at +0.007 ns.
-proc capture_mean {macro} {
-  set registers [dict create]
-  foreach flop [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -only_cells] {
-    dict set registers [get_full_name $flop] $flop
-  }
-  if {[string match u_table_* [$macro getName]]} {
-    foreach flop [get_fanin -to [get_pins [$macro getName]/A_ADDR*] -startpoints_only -only_cells] {
-      if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
-    }
-  }
-  set sum 0.0
-  dict for {name flop} $registers {
-    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
-  }
-  return [expr {$sum / [dict size $registers]}]
-}
+source flow/macro_clocks.tcl
 set added 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set found 0
   foreach name [dict keys $macro_clock_buffers] {
-    set macro [$block findInst $name]
-    set early [expr {[capture_mean $macro] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    set early [expr {[macro_balance_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
     set chain [dict get $macro_clock_buffers $name]
     set last [lindex $chain end]
     set step [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
     if {$early < $step / 2} continue
-    set output [[$last findITerm X] getNet]
-    set index [llength $chain]
-    set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_[string map {. _} $name]_$index"]
-    set net [odb::dbNet_create $block "clk_macro_[string map {. _} $name]_$index"]
-    $net setSigType CLOCK
-    foreach pin [$output getITerms] {
-      if {[$pin getInst] eq $last} continue
-      $pin disconnect
-      $pin connect $net
-    }
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm X] connect $net
-    lassign [$last getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict lappend macro_clock_buffers $name $buffer
+    dict lappend macro_clock_buffers $name [lengthen_macro_chain $name $last $clock_buffer [llength $chain]]
     incr added
     incr found
   }
@@ -319,7 +288,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
   estimate_parasitics -placement
 }
 puts "macro clocks: $added buffers added for balance"
-source flow/macro_clocks.tcl
 report_macro_clocks $build/reports/cts_macro_clocks.txt
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.05

@@ -289,6 +289,8 @@ proc drive_long_wires {} {
   puts "eco: $count strong buffers on long routed wires"
 }
 
+source flow/macro_clocks.tcl
+
 # TABLE CLOCKS ON THE ROUTED LAYOUT
 # The clock tree stage balances each macro's clock chain on placement
 # estimates. Routed, run 29's clock path to TABLE_R, which ends in a chain
@@ -299,21 +301,6 @@ proc drive_long_wires {} {
 # Each round therefore lengthens a TABLE macro's chain, one buf_2 at a
 # time, while its extracted clock arrives more than half a chain buffer
 # ahead of the mean of its capture and address registers.
-proc table_register_mean {macro} {
-  set registers [dict create]
-  foreach flop [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -only_cells] {
-    dict set registers [get_full_name $flop] $flop
-  }
-  foreach flop [get_fanin -to [get_pins $macro/A_ADDR*] -startpoints_only -only_cells] {
-    if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
-  }
-  set sum 0.0
-  dict for {name flop} $registers {
-    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
-  }
-  return [expr {$sum / [dict size $registers]}]
-}
-
 proc balance_table_clocks {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -331,22 +318,10 @@ proc balance_table_clocks {} {
         error "eco: no clock chain buffer drives $name/A_CLK"
       }
       set delay [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
-      set early [expr {[table_register_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+      set early [expr {[macro_balance_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
       if {$early < $delay / 2} break
       set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "clkbuf_macro_[string map {. _} $name]_*"]]
-      set buffer [odb::dbInst_create $block $master "clkbuf_macro_[string map {. _} $name]_$index"]
-      set net [odb::dbNet_create $block "clk_macro_[string map {. _} $name]_$index"]
-      $net setSigType CLOCK
-      foreach pin [$clock_net getITerms] {
-        if {[$pin getInst] eq $last} continue
-        $pin disconnect
-        $pin connect $net
-      }
-      [$buffer findITerm A] connect $clock_net
-      [$buffer findITerm X] connect $net
-      lassign [$last getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      lengthen_macro_chain $name $last $master $index
       incr added
       puts [format "eco: %s clocked %.3f ns ahead of its registers, chain buffer %d added" $name $early $index]
     }

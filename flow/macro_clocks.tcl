@@ -123,3 +123,48 @@ proc report_macro_clocks {file} {
   close $out
   return [llength $rows]
 }
+
+# BALANCE POINT
+# The mean late arrival at the clock pins of the registers that a macro's
+# clock is balanced to: its capture registers, and for a TABLE macro also
+# the registers that start its address paths, since the error loop's lane
+# registers hang on the ungated tree while the capture registers sit below a
+# clock gate.
+proc macro_balance_mean {macro} {
+  set registers [dict create]
+  foreach flop [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -only_cells] {
+    dict set registers [get_full_name $flop] $flop
+  }
+  if {[string match u_table_* $macro]} {
+    foreach flop [get_fanin -to [get_pins $macro/A_ADDR*] -startpoints_only -only_cells] {
+      if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
+    }
+  }
+  set sum 0.0
+  dict for {name flop} $registers {
+    set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
+  }
+  return [expr {$sum / [dict size $registers]}]
+}
+
+# One more buffer at the end of a macro's clock chain, placed on the last
+# one, which then drives only the new buffer.
+proc lengthen_macro_chain {macro last master index} {
+  set block [ord::get_db_block]
+  set output [[$last findITerm X] getNet]
+  set prefix [string map {. _} $macro]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_${prefix}_$index"]
+  set net [odb::dbNet_create $block "clk_macro_${prefix}_$index"]
+  $net setSigType CLOCK
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] eq $last} continue
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
