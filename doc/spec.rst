@@ -515,42 +515,51 @@ macro's.
 Size
 ----
 
-The plan estimated about 32,000 placed cells. The layout of run 22 holds
-38,854 cells and the 14 macros, with ``WINDOW_COLUMNS`` at its minimum of 13
-and no function cut or padded. Synthesis settings alone move the count by
-about half, which is why the specification's ceiling of 64,000 cells stands
-at twice the estimate. The counts below are made by ``flow/cell_counts.tcl``
-from the final database, by the step that added each cell.
+The plan estimated about 32,000 placed cells. The final layout of release
+1.1 (run 28) holds 38,902 cells and the 14 macros, with ``WINDOW_COLUMNS`` at
+its minimum of 13 and no function cut or padded. Synthesis settings alone
+move the count by about half, which is why the specification's ceiling of
+64,000 cells stands at twice the estimate. The counts below are made by
+``flow/cell_counts.tcl``, by the step that added each cell, from the final
+database of run 28 and from the routed database of run 29, which holds the
+clock power changes but stopped before its ECO.
 
-====================================================  =======
-cells                                                 run 22
-====================================================  =======
-synthesis, scan flops included                         24,781
-tie cells, eight flops' reset pins to one              1,326
-clock tree buffers                                     4,098
-clock gate clones                                        285
-macro clock buffers                                       94
-hold cells                                             1,342
-repair buffers at placement, scan enable               1,868
-repair buffers at placement, resets                       27
-repair buffers at placement, other nets                4,248
-repair buffers after placement                            97
-timing repair                                             96
-port buffers                                             242
-ECO buffers on long routed wires and antenna gates        33
-antenna diodes                                           314
-scan lockup latches                                        3
-total                                                  38,854
-====================================================  =======
+====================================================  =======  ==========
+cells                                                 run 28   run 29,
+                                                               routed
+====================================================  =======  ==========
+synthesis, scan flops included                         24,781      25,513
+tie cells, eight flops' reset pins to one              1,326       1,326
+clock tree buffers                                     4,098       4,870
+clock gate clones                                        285         635
+macro clock buffers                                       94          92
+hold cells                                             1,394       1,942
+repair buffers at placement, scan enable               1,870       1,933
+repair buffers at placement, resets                       28          26
+repair buffers at placement, other nets                4,250       4,639
+repair buffers after placement                            96         118
+timing repair                                             99         183
+port buffers                                             242         254
+ECO buffers on long routed wires and antenna gates        26           0
+antenna diodes                                           310         347
+scan lockup latches                                        3           3
+total                                                 38,902      41,881
+====================================================  =======  ==========
 
-The plan's estimate left out three things. The kit's fanout limit of 8 binds
-the scan enable, which reaches every one of the 10,100 flops, so its tree
-alone takes 1,868 buffers. Every flop has a reset pin, so the flops without
-a reset hold theirs high through 1,326 shared tie cells. Of the 6,143
+The plan's estimate left out three things. The kit's fanout limit of 8
+binds the scan enable, which reaches every one of the 10,100 flops, so its
+tree alone takes about 1,870 buffers. Every flop has a reset pin, so the
+flops without a reset hold theirs high through 1,326 shared tie cells. Of
+run 22's 6,143
 repair buffers at placement, 2,128 build fanout trees (the scan enable's
 included), 3,165 are repeaters on 630 wires longer than 898 um and on slew
 and capacitance misses, and 850 were kept from the repairs of timing-driven
 global placement.
+
+The clock power changes add 2,979 cells in run 29: 732 from synthesis (the
+enable decoders of the 44 new gates and the ring's select), 772 clock tree
+buffers and dummy loads, 350 gate clones, 548 hold cells and 389 repair
+buffers at placement, among others.
 
 Power
 -----
