@@ -387,9 +387,11 @@ are kept with the runs.
        faster. The ECO could not hold the loop and stopped at -0.423 ns
        (run 29).
      - serious
-     - A TABLE macro's clock is balanced to the mean of its capture and
-       address registers at the clock tree stage, and each ECO round
-       lengthens its chain again while the extracted clock arrives more
-       than half a chain buffer ahead of that mean.
-     - The ECO's rounds and sign-off's setup at slow on run 30 and on the
-       recording run of release 1.2.
+     - Open. A TABLE macro's clock is now balanced to the mean of its
+       capture and address registers at the clock tree stage and again in
+       each ECO round, which moved it too little. The next attempt balances
+       the chain to the latest address register and moves the TABLE capture
+       registers onto the ungated tree.
+     - The ECO's rounds and sign-off's setup at slow. Run 30 still read
+       -0.270 ns on the loop, so the fault stays open (run record of runs 29
+       and 30, section Next attempt).

@@ -321,7 +321,47 @@ the TABLE loop:
     eco: u_table_g.u_sram clocked 0.085 ns ahead of its registers, chain buffer 7 added
     eco: u_table_r.u_sram clocked 0.066 ns ahead of its registers, chain buffer 7 added
 
-Run 30 was still running when this record was written.
+Run 30's ECO did not hold the loop either. Its first round added one
+buffer to TABLE_B's chain and one to TABLE_R's, and the TABLE_R loop got
+worse on each extraction::
+
+    eco: round 1, setup -0.143 ns at slow, hold -0.054 ns at fast (-0.016 ns at slow), 31 slew and capacitance misses
+    eco: u_table_b.u_sram clocked 0.111 ns ahead of its registers, chain buffer 8 added
+    eco: u_table_r.u_sram clocked 0.136 ns ahead of its registers, chain buffer 7 added
+    eco: round 2, setup -0.270 ns at slow, hold 0.052 ns at fast (0.118 ns at slow), 0 slew and capacitance misses
+    (round 3 below)
+The worst endpoints of round 2 are TABLE_R's address pins and the lane's
+``e7_last`` register (``u_table_r.u_sram/A_ADDR[1]`` -0.270 ns,
+``u_mapper.u_lane_r.e7_last[7]`` -0.205 ns). As in run 29, the repair
+judged its buffers on estimates that the extraction did not bear out. The
+run was stopped before sign-off, so it has no power figure of its own.
+
+Next attempt
+------------
+
+The DR-10 loop has two halves, and the new tree moved both. From the lane
+registers on the ungated tree to a TABLE macro's address, the macro is
+clocked ahead of the register that starts the path. From the capture
+registers below the read data's clock gate to the lane's sum registers,
+the capture side is clocked late. Balancing to the mean of the capture and
+address registers moves too little, since the 64 capture registers make up
+most of that mean. On run 29's routed layout and first extraction, a trial
+that lengthens each TABLE chain until the macro's clock is within half a
+buffer of its latest address register added ten buf_2 and gave these
+slacks on the round's own timing::
+
+    u_table_r.u_sram/A_ADDR[4]    0.20 (MET)
+    u_table_g.u_sram/A_ADDR[6]    0.35 (MET)
+    u_table_b.u_sram/A_ADDR[0]    0.80 (MET)
+    u_table_r.dout[43]/D          0.71 (MET)     read path
+    u_table_r.u_sram/A_DIN[39]   -0.03 (VIOLATED) hold at fast, left to hold repair
+
+The block's worst setup stayed at +0.007 ns on ``u_mapper.u_lane_g.sum[0]``,
+the other half. The TABLE capture registers are enabled in 89% of the
+window's cycles, so their clock gate saves little while it sets the skew of
+that half. The next attempt takes both: the chain balanced to the latest
+address register, and the TABLE capture registers on the ungated tree,
+which is a change of the RTL and needs its own review.
 
 Not run
 -------
