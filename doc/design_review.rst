@@ -393,5 +393,5 @@ are kept with the runs.
        the chain to the latest address register and moves the TABLE capture
        registers onto the ungated tree.
      - The ECO's rounds and sign-off's setup at slow. Run 30 still read
-       -0.270 ns on the loop, so the fault stays open (run record of runs 29
+       -0.109 ns on the loop after three rounds, so the fault stays open (run record of runs 29
        and 30, section Next attempt).

@@ -322,8 +322,8 @@ otherwise. A dash means the stage was not reached.
    * - 30
      - 8069abb, run 29's build up to placement
      - ``make signoff`` with ``--record``: stopped in the ECO, whose rounds
-       read -0.143 and -0.270 ns of setup on the TABLE_R loop
-     - -0.143 at ECO round 1, -0.270 at round 2
+       read -0.143 to -0.270 ns of setup on the TABLE_R loop
+     - -0.143, -0.270 and -0.109 at ECO rounds 1 to 3
      - \-
      - -0.054 at fast (ECO round 1), +0.052 at round 2
      - 0

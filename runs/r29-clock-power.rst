@@ -23,7 +23,7 @@ window with ``signoff run --only power,ir`` on run 28's build::
     note: activity is counted from 52431.6 to 511547 ns of the run's 511548
     figures: power_mw=125.14
 
-This is the baseline of this job. The drop and current maps are made at
+This is the baseline of release 1.2. The drop and current maps are made at
 the windowed figure, which is the higher of the two.
 
 =================================  ============  =============
@@ -283,7 +283,7 @@ setup at slow, hold at fast     +0.186, +0.053 ns   +0.007, -0.057 ns before
                                                     the ECO (round 1)
 ==============================  ==================  =========================  ==========
 
-Both power targets of the job (clock network at least 25% and total power
+Both power targets of release 1.2 (clock network at least 25% and total power
 at least 8% below release 1.1) are met by this layout. The window and the
 collecting bank now take 156 clock edges a cycle instead of 2,724. The logic
 grew by the 44 new gates' enable decoders and by the hold cells. The
@@ -322,19 +322,21 @@ the TABLE loop:
     eco: u_table_r.u_sram clocked 0.066 ns ahead of its registers, chain buffer 7 added
 
 Run 30's ECO did not hold the loop either. Its first round added one
-buffer to TABLE_B's chain and one to TABLE_R's, and the TABLE_R loop got
-worse on each extraction::
+buffer to TABLE_B's chain and one to TABLE_R's, and the TABLE_R loop stayed
+below zero on every extraction::
 
     eco: round 1, setup -0.143 ns at slow, hold -0.054 ns at fast (-0.016 ns at slow), 31 slew and capacitance misses
     eco: u_table_b.u_sram clocked 0.111 ns ahead of its registers, chain buffer 8 added
     eco: u_table_r.u_sram clocked 0.136 ns ahead of its registers, chain buffer 7 added
     eco: round 2, setup -0.270 ns at slow, hold 0.052 ns at fast (0.118 ns at slow), 0 slew and capacitance misses
-    (round 3 below)
+    eco: round 3, setup -0.109 ns at slow, hold 0.054 ns at fast (0.118 ns at slow), 0 slew and capacitance misses
+
 The worst endpoints of round 2 are TABLE_R's address pins and the lane's
 ``e7_last`` register (``u_table_r.u_sram/A_ADDR[1]`` -0.270 ns,
 ``u_mapper.u_lane_r.e7_last[7]`` -0.205 ns). As in run 29, the repair
 judged its buffers on estimates that the extraction did not bear out. The
-run was stopped before sign-off, so it has no power figure of its own.
+run was stopped after the third round's extraction, before sign-off, so it
+has no power figure of its own.
 
 Next attempt
 ------------
