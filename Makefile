@@ -37,13 +37,13 @@ $(BUILD)/stamps/grid: flow/grid.tcl FORCE
 	$(stamp)
 $(BUILD)/stamps/place: flow/place.tcl flow/stitch.tcl flow/config.tcl $(SDC) FORCE
 	$(stamp)
-$(BUILD)/stamps/cts: flow/cts.tcl $(SDC) FORCE
+$(BUILD)/stamps/cts: flow/cts.tcl flow/macro_clocks.tcl $(SDC) FORCE
 	$(stamp)
 $(BUILD)/stamps/groute: flow/route.tcl FORCE
 	$(stamp)
 $(BUILD)/stamps/droute: flow/droute.tcl FORCE
 	$(stamp)
-$(BUILD)/stamps/eco: flow/eco.tcl flow/extract.tcl FORCE
+$(BUILD)/stamps/eco: flow/eco.tcl flow/extract.tcl flow/macro_clocks.tcl FORCE
 	$(stamp)
 $(BUILD)/stamps/final: flow/finish.tcl flow/views.tcl flow/gds.py FORCE
 	$(stamp)

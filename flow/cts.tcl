@@ -153,28 +153,33 @@ set_propagated_clock [all_clocks]
 # MACROS ON THE REGISTER TREE
 # Each macro's clock pins are driven by a buffer of their own from the net
 # that clocks the gate of the macro's capture registers, placed at the
-# macro's A_CLK pin. The macro and its capture registers then share the tree
-# down to that gate, and the buffer chain is lengthened below until the
-# macro's clock arrives with the registers'. The chain only adds delay at
-# light load, so it is made of buf_2.
+# macro's A_CLK pin. The TABLE capture registers have no gate, and their
+# macro hangs on the net that feeds their leaf buffer instead. The macro and
+# its capture registers then share the tree down to that point, and the
+# buffer chain is lengthened below until the macro's clock arrives with the
+# registers'. The chain only adds delay at light load, so it is made of buf_2.
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
-proc capture_gate {macro} {
+proc capture_clock_net {macro} {
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {$flop eq $macro} continue
       set net [[$flop findITerm CLK] getNet]
+      set leaf ""
       for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
         foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
         if {$driver eq ""} break
-        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return [[$driver findITerm CLK] getNet] }
+        if {$leaf eq ""} { set leaf $driver }
         set net [[$driver findITerm A] getNet]
       }
+      if {$leaf eq ""} break
+      return [[$leaf findITerm A] getNet]
     }
   }
-  error "macro clocks: no clock gate found above the capture registers of [$macro getName]"
+  error "macro clocks: no clock tree found above the capture registers of [$macro getName]"
 }
 set macro_clock_buffers [dict create]
 foreach entry $macro_clock_pins {
@@ -184,9 +189,8 @@ foreach entry $macro_clock_pins {
     $iterm connect [[[lindex [dict get $macro_clock_buffers $name] end] findITerm X] getNet]
     continue
   }
-  set gate [capture_gate $macro]
   set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_[string map {. _} $name]_0"]
-  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  [$buffer findITerm A] connect [capture_clock_net $macro]
   set net [odb::dbNet_create $block "clk_macro_[string map {. _} $name]_0"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -261,20 +265,17 @@ report_clock_latency > $build/reports/cts_latency.txt
 
 # MACRO CLOCK BALANCE
 # A buffer is added in front of a macro's clock pins while its clock arrives
-# more than half a buffer earlier than the mean of its capture registers at
-# the slow corner. The macro's read path and the DR-10 address loop close on
-# the same edge, so neither side gets useful skew. A TABLE macro is held to
-# the mean of its capture registers and of the registers that start its
-# address paths together: in run 29 the lane registers of the loop were
-# clocked up to 0.37 ns after the capture registers, the macro's clock came
-# 0.08 to 0.19 ns ahead of its address registers, and the TABLE_R loop ended
-# the ECO's first round at +0.007 ns.
+# more than half a buffer earlier than its balance point at the slow corner
+# (flow/macro_clocks.tcl): the mean of its capture registers, or for a TABLE
+# macro the latest register that starts an address path. The macro's read
+# path and the DR-10 address loop close on the same edge, so neither side
+# gets useful skew.
 source flow/macro_clocks.tcl
 set added 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set found 0
   foreach name [dict keys $macro_clock_buffers] {
-    set early [expr {[macro_balance_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    set early [expr {[macro_balance_point $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
     set chain [dict get $macro_clock_buffers $name]
     set last [lindex $chain end]
     set step [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]

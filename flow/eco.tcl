@@ -300,7 +300,8 @@ source flow/macro_clocks.tcl
 # hold the DR-10 loop.
 # Each round therefore lengthens a TABLE macro's chain, one buf_2 at a
 # time, while its extracted clock arrives more than half a chain buffer
-# ahead of the mean of its capture and address registers.
+# ahead of its balance point, the latest register that starts one of its
+# address paths.
 proc balance_table_clocks {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -318,7 +319,7 @@ proc balance_table_clocks {} {
         error "eco: no clock chain buffer drives $name/A_CLK"
       }
       set delay [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
-      set early [expr {[macro_balance_mean $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+      set early [expr {[macro_balance_point $name] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
       if {$early < $delay / 2} break
       set index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] "clkbuf_macro_[string map {. _} $name]_*"]]
       lengthen_macro_chain $name $last $master $index

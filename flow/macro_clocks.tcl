@@ -125,26 +125,33 @@ proc report_macro_clocks {file} {
 }
 
 # BALANCE POINT
-# The mean late arrival at the clock pins of the registers that a macro's
-# clock is balanced to: its capture registers, and for a TABLE macro also
-# the registers that start its address paths, since the error loop's lane
-# registers hang on the ungated tree while the capture registers sit below a
-# clock gate.
-proc macro_balance_mean {macro} {
-  set registers [dict create]
-  foreach flop [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -only_cells] {
-    dict set registers [get_full_name $flop] $flop
-  }
+# The late arrival that a macro's clock is balanced to. For most macros it is
+# the mean of the capture registers. A TABLE macro is balanced to the latest
+# register that starts one of its address paths, since the DR-10 loop closes
+# through its address on the same edge. The mean of the capture and address
+# registers left TABLE_R 0.56 ns ahead of the lane register that starts its
+# worst address path once routed (run 30, -0.143 ns in the ECO's first
+# round), while its read path had 0.7 ns to spare.
+proc macro_balance_point {macro} {
   if {[string match u_table_* $macro]} {
+    set latest ""
     foreach flop [get_fanin -to [get_pins $macro/A_ADDR*] -startpoints_only -only_cells] {
-      if {[llength [get_pins -quiet -of_objects $flop -filter "name==CLK"]]} { dict set registers [get_full_name $flop] $flop }
+      set clock_pin [get_pins -quiet -of_objects $flop -filter "name==CLK"]
+      if {![llength $clock_pin]} continue
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
     }
+    if {$latest eq ""} { error "macro_balance_point: no register starts an address path of $macro" }
+    return $latest
   }
   set sum 0.0
-  dict for {name flop} $registers {
+  set count 0
+  foreach flop [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -only_cells] {
     set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_max_rise]}]
+    incr count
   }
-  return [expr {$sum / [dict size $registers]}]
+  if {!$count} { error "macro_balance_point: no capture registers on $macro" }
+  return [expr {$sum / $count}]
 }
 
 # One more buffer at the end of a macro's clock chain, placed on the last

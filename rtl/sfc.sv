@@ -527,8 +527,8 @@ module sfc #(
 
   // MACROS
   // Index order: TABLE_R, TABLE_G, TABLE_B, ERRORS, LINE0..3, PLANE0..3
-  `define SFC_WIDE_MACRO(NAME, INDEX) \
-  sfc_sram_512x64 NAME ( \
+  `define SFC_WIDE_MACRO(NAME, INDEX, GATED) \
+  sfc_sram_512x64 #(.GATED_CAPTURE(GATED)) NAME ( \
     .clk             (clk_px), \
     .scan_en         (scan_en), \
     .men             (wide_men[INDEX]), \
@@ -546,18 +546,18 @@ module sfc #(
     .bist_background (bist_background[INDEX]) \
   );
 
-  `SFC_WIDE_MACRO(u_table_r, 0)
-  `SFC_WIDE_MACRO(u_table_g, 1)
-  `SFC_WIDE_MACRO(u_table_b, 2)
-  `SFC_WIDE_MACRO(u_errors, 3)
-  `SFC_WIDE_MACRO(u_line0, 4)
-  `SFC_WIDE_MACRO(u_line1, 5)
-  `SFC_WIDE_MACRO(u_line2, 6)
-  `SFC_WIDE_MACRO(u_line3, 7)
-  `SFC_WIDE_MACRO(u_plane0, 8)
-  `SFC_WIDE_MACRO(u_plane1, 9)
-  `SFC_WIDE_MACRO(u_plane2, 10)
-  `SFC_WIDE_MACRO(u_plane3, 11)
+  `SFC_WIDE_MACRO(u_table_r, 0, 1'b0)
+  `SFC_WIDE_MACRO(u_table_g, 1, 1'b0)
+  `SFC_WIDE_MACRO(u_table_b, 2, 1'b0)
+  `SFC_WIDE_MACRO(u_errors, 3, 1'b1)
+  `SFC_WIDE_MACRO(u_line0, 4, 1'b1)
+  `SFC_WIDE_MACRO(u_line1, 5, 1'b1)
+  `SFC_WIDE_MACRO(u_line2, 6, 1'b1)
+  `SFC_WIDE_MACRO(u_line3, 7, 1'b1)
+  `SFC_WIDE_MACRO(u_plane0, 8, 1'b1)
+  `SFC_WIDE_MACRO(u_plane1, 9, 1'b1)
+  `SFC_WIDE_MACRO(u_plane2, 10, 1'b1)
+  `SFC_WIDE_MACRO(u_plane3, 11, 1'b1)
 
   `undef SFC_WIDE_MACRO
 

@@ -1,5 +1,7 @@
 // Wrapper of one 512x64 SRAM macro with its read-data register.
-module sfc_sram_512x64 (
+module sfc_sram_512x64 #(
+  parameter bit GATED_CAPTURE = 1'b1  // read data register clocked only after a read
+) (
   input  logic        clk,
   input  logic        scan_en,
 
@@ -22,8 +24,6 @@ module sfc_sram_512x64 (
 );
 
   logic [63:0] sram_dout;
-  logic        read_issued;
-  logic        dout_clk;
 
   // MACRO
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
@@ -47,19 +47,32 @@ module sfc_sram_512x64 (
   );
 
   // READ DATA CAPTURE
-  always_ff @(posedge clk) begin
-    read_issued <= bist_en ? (bist_men && bist_ren) : (men && ren);
-  end
+  // A_DOUT changes only after a read, so a register clocked in every cycle
+  // holds the same value as one clocked after reads alone. The TABLE macros
+  // are read in most cycles and their capture registers start the error
+  // loop, so they take the free-running clock and no gate skews them.
+  if (GATED_CAPTURE) begin : g_gated_capture
+    logic read_issued;
+    logic dout_clk;
 
-  sfc_clock_gate u_dout_gate (
-    .clk       (clk),
-    .enable    (read_issued),
-    .scan_en   (scan_en),
-    .gated_clk (dout_clk)
-  );
+    always_ff @(posedge clk) begin
+      read_issued <= bist_en ? (bist_men && bist_ren) : (men && ren);
+    end
 
-  always_ff @(posedge dout_clk) begin
-    dout <= sram_dout;
+    sfc_clock_gate u_dout_gate (
+      .clk       (clk),
+      .enable    (read_issued),
+      .scan_en   (scan_en),
+      .gated_clk (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
+      dout <= sram_dout;
+    end
+  end else begin : g_free_capture
+    always_ff @(posedge clk) begin
+      dout <= sram_dout;
+    end
   end
 
   // MACRO RULES
