@@ -289,6 +289,59 @@ proc drive_long_wires {} {
   puts "eco: $count strong buffers on long routed wires"
 }
 
+# DELAY CHAINS FROM REPAIR
+# The setup repair at global route can leave a string of single-fanout repair
+# buffers in one spot, which only adds delay: run 31 had 28 buf_1 within
+# 57 um between two gates of the TABLE_G lane's sum logic, 3.7 ns in all, and
+# u_mapper.u_lane_g.sum[3] read -0.404 ns in the ECO's first round; with them
+# removed it read +0.16 ns and its hold +0.85 ns (trial on run 31's first
+# extraction). Chains of four or more such buffers within 100 um are removed
+# before the repair. Repeaters on a long wire are spread over its length and
+# stay.
+proc remove_delay_chains {} {
+  set block [ord::get_db_block]
+  set buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      dict set buffers [$inst getName] $inst
+    }
+  }
+  set next [dict create]
+  set has_driver [dict create]
+  dict for {name inst} $buffers {
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![dict exists $buffers [$load getName]]} continue
+    dict set next $name [$load getName]
+    dict set has_driver [$load getName] 1
+  }
+  set removed {}
+  dict for {name inst} $buffers {
+    if {[dict exists $has_driver $name] || ![dict exists $next $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] < 4} continue
+    set xs {}
+    set ys {}
+    foreach member $chain {
+      lassign [[dict get $buffers $member] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$spread > 100} continue
+    puts [format "eco: %d repair buffers within %.1f um removed, %s to %s" [llength $chain] $spread [lindex $chain 0] [lindex $chain end]]
+    lappend removed {*}$chain
+  }
+  # An empty argument list would remove every buffer
+  if {[llength $removed]} { remove_buffers {*}$removed }
+  return [llength $removed]
+}
+
 source flow/macro_clocks.tcl
 
 # TABLE CLOCKS ON THE ROUTED LAYOUT
@@ -365,6 +418,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   remove_fillers
   set_route_layers
   global_route -start_incremental
+  remove_delay_chains
   drive_long_wires
   balance_table_clocks
 
