@@ -417,8 +417,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   # capacitance.
   remove_fillers
   set_route_layers
-  global_route -start_incremental
+
+  # Delay chains go before the incremental global route starts. Removed
+  # inside it, the merged net kept the global route of its first part only,
+  # and the next edit stopped on GRT-0703 (run 31).
   remove_delay_chains
+  global_route -start_incremental
   drive_long_wires
   balance_table_clocks
 
