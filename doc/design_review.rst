@@ -20,7 +20,11 @@ resets, bubbles, flushes and back-pressure for about two million cycles at
 each of four seeds with ``WINDOW_COLUMNS`` at 13, 15, 17 and 25, and found no
 difference at any output or macro pin. That harness is not kept in the
 repository. The review's findings are R6-1 to R6-3, and R6-4 is a fault
-that run 29 found in the changed layout.
+that run 29 found in the changed layout. The change that closed R6-4, the
+TABLE macros' read data registers on the free-running clock, was reviewed
+the same way: its reviewer ran both forms of the RTL side by side on the
+unchanged bench at three seeds, in Verilator and in Icarus from unknown
+start-up values, found no difference, and reported R6-5 to R6-9.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -387,11 +391,69 @@ are kept with the runs.
        faster. The ECO could not hold the loop and stopped at -0.423 ns
        (run 29).
      - serious
-     - Open. A TABLE macro's clock is now balanced to the mean of its
-       capture and address registers at the clock tree stage and again in
-       each ECO round, which moved it too little. The next attempt balances
-       the chain to the latest address register and moves the TABLE capture
-       registers onto the ungated tree.
-     - The ECO's rounds and sign-off's setup at slow. Run 30 still read
-       -0.109 ns on the loop after three rounds, so the fault stays open (run record of runs 29
-       and 30, section Next attempt).
+     - The balance to the mean of the capture and address registers (run
+       30) moved the macros too little. A TABLE macro's clock is now
+       balanced to the latest register that starts one of its address
+       paths, at the clock tree stage and in each ECO round, and the TABLE
+       capture registers take the free-running clock (R6-5).
+     - The ECO's rounds and sign-off's setup at slow. In run 31 every TABLE
+       address path read +0.09 to +0.33 ns on the first extraction, and the
+       loop's worst endpoint after the ECO read +0.197 ns at slow (run
+       record of run 31).
+   * - R6-5 Ungated TABLE capture registers lose the loop's skew
+     - The TABLE capture registers also start paths into the lane's
+       ``sum``, ``e7_last`` and ``spread_r`` registers in the same cycle.
+       Below their gate they were clocked about 0.3 ns before those
+       registers. On the free-running tree they arrive with them or later,
+       and on run 31's first extraction ``u_lane_r.e7_last`` fell from
+       +0.736 to -0.185 ns and ``u_lane_r.sum`` from +0.040 to -0.093 ns
+       (run 30 against run 31). The macro's balance does not move these
+       paths.
+     - serious
+     - No change to the tree. The ECO's repair closed these endpoints, and
+       the loop's lane registers read +0.197 ns and more after it. Keeping
+       the gate would have kept the skew, and with it the late capture side
+       that run 29's first round read at +0.007 ns.
+     - The ECO's rounds of run 31 (round 2: every endpoint but one delay
+       chain above +0.12 ns) and sign-off's setup at slow.
+   * - R6-6 TABLE chain hung on part of the capture registers
+     - The chain hangs on the input net of the leaf buffer of the first
+       capture register found, which clocks 46, 48 and 13 of the 64 capture
+       registers of TABLE_R, TABLE_G and TABLE_B in run 31. The others hang
+       on up to five other nets and spread by 0.29 to 0.37 ns at the clock
+       tree stage, and the macro's balance reads none of them.
+     - minor
+     - None in the flow. The read path, set by the earliest capture
+       register, kept 0.59 to 0.72 ns at slow on run 31's first extraction.
+       The comments and the specification say what is shared.
+     - The clock tree stage's macro report (``cap_min``) and sign-off's
+       setup at slow.
+   * - R6-7 Hold at the TABLE inputs after the later clock
+     - A later TABLE clock lowers hold at the macro's inputs. Replayed on
+       run 30's layout, TABLE_B's BIST inputs read -0.076 ns at fast. A
+       hold cell between the address multiplexer and ``A_ADDR[6:0]`` would
+       add its delay to the DR-10 path.
+     - minor
+     - The ECO's hold repair mends the inputs in the same round as the
+       balance.
+     - Sign-off's hold at fast, and the hold cells between the address
+       logic and ``A_ADDR`` on run 31's final database: one, on TABLE_B's
+       ``A_ADDR[8]``, a page bit outside the loop.
+   * - R6-8 Unread scan enable in the ungated wrapper
+     - With ``GATED_CAPTURE`` 0 the wrapper leaves ``scan_en`` unread, and
+       ``verilator --lint-only -Wall`` reports it, while the RTL waives its
+       other unread inputs. In scan capture the 192 TABLE capture registers
+       now load the macro's output on every capture pulse.
+     - minor
+     - Open. The waiver goes in with the next RTL change, since run 31 is
+       the recording run of this RTL. Scan capture is not simulated by the
+       project.
+     - The sign-off's design check, which passes.
+   * - R6-9 Documents described the gated TABLE capture
+     - The specification counted 14 read capture gates, hung every macro on
+       its capture gate's net and balanced the TABLE macros to a mean, and
+       the README, R6-4 and the clock tree stage's comments said the same.
+     - minor
+     - The specification's section Clock trees, R6-4, the README and the
+       comments follow the change.
+     - Reading of the documents against the RTL and the flow.

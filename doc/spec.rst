@@ -425,7 +425,7 @@ gate                        count  registers   enable
 window slot                 13     126 each    a column enters into the slot
 collecting word             31     42 each     a valid pixel with x mod 32 = j
 hold bank                   1      1,351       the 32nd valid pixel of a group
-read capture                14     16 to 64    the macro's read of the last
+read capture                11     16 to 64    the macro's read of the last
                                                cycle
 corrector output, select    2      42, 84      a valid gather, an entering
                                                column
@@ -434,24 +434,33 @@ frame parameters            2      112, 624    a snapshot, a frame start
 settings and FIFO words     40     16 to 44    a bus write to the word (hclk)
 ==========================  =====  ==========  =================================
 
+The TABLE macros' read data registers have no gate. A TABLE macro is read in
+most cycles of a line (89% of the traffic window), its read data registers
+start the DR-10 loop, and a gate in front of them clocked them later than the
+lane registers that close it. The mapper uses the table data only in the
+cycle after a read and the MBIST collar only when a check is due, so a
+register clocked in every cycle gives the same outputs as a gated one. In the
+kit's model ``A_DOUT`` also holds its value between reads, and a side-by-side
+simulation of both forms of the RTL matched in every cycle (design review
+R6-5).
+
 The macros' clock pins are left out while the tree is built. Each macro is
-then clocked from the net that feeds the clock gate of its own capture
-registers, through a chain of clock buffers at its A_CLK pin, and the chain
-is lengthened until the macro's clock arrives with the mean of its capture
-registers at the slow corner. A TABLE macro is held to the mean of its
-capture registers and the registers that start its address paths, since the
-error loop's lane registers hang on the ungated tree while the capture
-registers sit below a clock gate. The ECO stage lengthens a TABLE macro's
-chain again when its extracted clock arrives more than half a chain buffer
-ahead of that mean, because the routed chain is faster than its estimate
-(run 29). The macro and its capture registers therefore
-share the tree down to that gate, and no macro gets an early or late clock:
-the read path and the DR-10 address loop close on the same edge. The clock
-tree stage reports, for each macro at slow and fast, the latency at A_CLK, at
-its capture registers and at the registers that drive its address and
-enables. When the tree builder balanced the macros itself, the routed layout
-of run 20 clocked TABLE_B 0.53 ns and ERRORS 0.37 ns after their capture
-registers.
+then clocked through a chain of clock buffers at its ``A_CLK`` pin, from the
+net that feeds the clock gate of its own capture registers or, for a TABLE
+macro, from the net that feeds the leaf buffer of one of its capture
+registers, which is shared with 13 to 48 of the 64 (run 31). The
+chain is lengthened until the macro's clock arrives with its balance point at
+the slow corner. For most macros that is the mean of the capture registers.
+For a TABLE macro it is the latest register that starts one of its address
+paths, since the loop's address path is 7 ns long while the read path has
+about 0.7 ns to spare. The ECO stage lengthens a TABLE macro's chain again
+when its extracted clock arrives more than half a chain buffer ahead of that
+point, because routed chains came out faster than their estimate (run 29).
+No macro gets useful skew beyond this balance. The clock tree stage reports,
+for each macro at slow and fast, the latency at ``A_CLK``, at its capture
+registers and at the registers that drive its address and enables. When the
+tree builder balanced the macros itself, the routed layout of run 20 clocked
+TABLE_B 0.53 ns and ERRORS 0.37 ns after their capture registers.
 
 After the tree is built, a clock buffer that drives more than eight loads gets
 a twin of the same size, which takes the loads east of their median, and a
@@ -521,30 +530,31 @@ its minimum of 13 and no function cut or padded. Synthesis settings alone
 move the count by about half, which is why the specification's ceiling of
 64,000 cells stands at twice the estimate. The counts below are made by
 ``flow/cell_counts.tcl``, by the step that added each cell, from the final
-database of run 28 and from the routed database of run 29, which holds the
-clock power changes but stopped before its ECO.
+database of run 28, from the routed database of run 29, which holds the
+clock power changes but stopped before its ECO, and from the final
+database of run 31.
 
-====================================================  =======  ==========
-cells                                                 run 28   run 29,
-                                                               routed
-====================================================  =======  ==========
-synthesis, scan flops included                         24,781      25,513
-tie cells, eight flops' reset pins to one              1,326       1,326
-clock tree buffers                                     4,098       4,870
-clock gate clones                                        285         635
-macro clock buffers                                       94          92
-hold cells                                             1,394       1,942
-repair buffers at placement, scan enable               1,870       1,933
-repair buffers at placement, resets                       28          26
-repair buffers at placement, other nets                4,250       4,639
-repair buffers after placement                            96         118
-timing repair                                             99         183
-port buffers                                             242         254
-ECO buffers on long routed wires and antenna gates        26           0
-antenna diodes                                           310         347
-scan lockup latches                                        3           3
-total                                                 38,902      41,881
-====================================================  =======  ==========
+====================================================  =======  ==========  ========
+cells                                                  run 28     run 29,    run 31
+                                                                   routed
+====================================================  =======  ==========  ========
+synthesis, scan flops included                         24,781      25,513    25,646
+tie cells, eight flops' reset pins to one               1,326       1,326     1,326
+clock tree buffers                                      4,098       4,870     4,808
+clock gate clones                                         285         635       659
+macro clock buffers                                        94          92        83
+hold cells                                              1,394       1,942     2,453
+repair buffers at placement, scan enable                1,870       1,933     1,931
+repair buffers at placement, resets                        28          26        30
+repair buffers at placement, other nets                 4,250       4,639     4,831
+repair buffers after placement                             96         118       124
+timing repair                                              99         183       128
+port buffers                                              242         254       237
+ECO buffers on long routed wires and antenna gates         26           0        36
+antenna diodes                                            310         347       418
+scan lockup latches                                         3           3         3
+total                                                  38,902      41,881    42,713
+====================================================  =======  ==========  ========
 
 The plan's estimate left out three things. The kit's fanout limit of 8
 binds the scan enable, which reaches every one of the 10,100 flops, so its
@@ -559,7 +569,9 @@ global placement.
 The clock power changes add 2,979 cells in run 29: 732 from synthesis (the
 enable decoders of the 44 new gates and the ring's select), 772 clock tree
 buffers and dummy loads, 350 gate clones, 548 hold cells and 389 repair
-buffers at placement, among others.
+buffers at placement, among others. The final layout of run 31 holds 3,811
+cells more than run 28: 1,059 hold cells, 865 from synthesis, 710 clock tree
+buffers, 581 repair buffers at placement and 374 gate clones, among others.
 
 Power
 -----
@@ -577,18 +589,19 @@ the sign-off's seed and fails when ``signoff/sfc.toml`` states others. The
 drop and current maps are made at the traffic figure, which is the higher.
 
 The clock power changes (section Clock trees, and the ring and addressed
-staging bank above) give the figures below. The right column is run 29's
-routed layout before its ECO, since that run stopped in the ECO stage (run
-record Run 29: clock power).
+staging bank above) give the figures below. The right column is the final
+layout of run 31, the recording run of those changes, which failed sign-off
+on clock-pin slew and one capacitance pin (run record Run 31), so it is not
+a released figure.
 
 =====================  ==============  =========================
 figure at typical      release 1.1     clock power changes
-                       (run 28)        (run 29, routed, no ECO)
+                       (run 28)        (run 31, final layout)
 =====================  ==============  =========================
-total                  125.1 mW        98.6 mW
-clock network          33.4 mW         19.8 mW
-registers              37.3 mW         22.1 mW
-logic                  5.6 mW          7.7 mW
+total                  125.1 mW        98.2 mW
+clock network          33.4 mW         19.3 mW
+registers              37.3 mW         22.2 mW
+logic                  5.6 mW          7.8 mW
 macros                 48.9 mW         48.9 mW
 =====================  ==============  =========================
 

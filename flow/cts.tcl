@@ -112,7 +112,7 @@ repair_design
 # in run 20 TABLE_B was clocked 0.53 ns and ERRORS 0.37 ns after their
 # capture registers, behind six delay buffers. The macros' clock pins are
 # therefore left out of the tree and hung on the register tree afterwards,
-# beside the clock gate of their own capture registers (below).
+# near their own capture registers (below).
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -154,10 +154,10 @@ set_propagated_clock [all_clocks]
 # Each macro's clock pins are driven by a buffer of their own from the net
 # that clocks the gate of the macro's capture registers, placed at the
 # macro's A_CLK pin. The TABLE capture registers have no gate, and their
-# macro hangs on the net that feeds their leaf buffer instead. The macro and
-# its capture registers then share the tree down to that point, and the
-# buffer chain is lengthened below until the macro's clock arrives with the
-# registers'. The chain only adds delay at light load, so it is made of buf_2.
+# macro hangs on the net that feeds the leaf buffer of the first capture
+# register found, which clocks 13 to 48 of the 64 in run 31. The buffer
+# chain is lengthened below until the macro's clock arrives with its balance
+# point. The chain only adds delay at light load, so it is made of buf_2.
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 proc capture_clock_net {macro} {
   foreach iterm [$macro getITerms] {
