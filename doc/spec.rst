@@ -407,14 +407,18 @@ Each clock has one tree from its pin, built at most eight sinks to a buffer
 (the kit's fanout limit). Sink clusters are driven by buf_2 and span up to
 80 um, long segments take buf_4, and the root and branch buffers buf_8. The
 tree builder balances the tree with the sizes that it places, and nothing is
-resized afterwards. A clock gate with more than 64 registers is split in the
+resized afterwards. A clock gate with more than 64 registers, or with
+registers spread over more than 1,000 um of half-perimeter, is split in the
 layout into clones, one for each group of at most 32 neighbouring registers
-within a 100 um tile, so that every gated branch is about as deep as a
-collecting word's. The plane writer's hold bank gate (1,351 registers), the
-window's 13 slot gates (126 registers each, one slot of every slice) and the
-MBIST collars' gate are split this way, while the 31 collecting word gates
-(42 registers each) are not. The clones share the gate's enable and test
-enable.
+within a 100 um tile, so that every gated branch is short. The plane
+writer's hold bank gate (1,351 registers), the window's 13 slot gates (126
+registers each, one slot of every slice) and the MBIST collars' gate are
+split for their size. The 31 collecting word gates (42 registers each) lie
+along the hold bank over 1,000 to 1,540 um and are split for their spread.
+That rule came after run 31, whose tree drove six of a word's registers over
+470 um from one leaf at 396 ps of clock-pin slew at typical, and it has been
+tried at the clock tree stage only. The clones share the gate's
+enable and test enable.
 
 Registers are gated wherever a group is written together and seldom. The
 gates that carry most of the load are:

@@ -11,30 +11,39 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_bottom-$signal_top
 
 # CLOCK GATE CLONES
-# A clock gate with more than 64 registers is split into clones, one for each
-# group of at most 32 neighbouring registers within a 100 um tile, so that
-# every gated branch is about as deep as a collecting word's (42 registers)
-# or a capture register row's. Left whole, the plane writer's two gates of
-# 1,300 registers grew deep trees of their own, which the tree builder could
-# only match by padding the other branches with delay buffers (run 9: 1.2 ns
-# of spread at slow). Clones share the enable and scan enable nets, which
-# are buffered again below.
+# A clock gate with more than 64 registers, or with registers spread over more
+# than 1,000 um of half-perimeter, is split into clones, one for each group of
+# at most 32 neighbouring registers within a 100 um tile, so that every gated
+# branch is short and about as deep as a capture register row's. Left whole,
+# the plane writer's two gates of 1,300 registers grew deep trees of their
+# own, which the tree builder could only match by padding the other branches
+# with delay buffers (run 9: 1.2 ns of spread at slow). A collecting word's 42
+# registers lie along the hold bank over up to 1,540 um, and left whole one
+# buf_4 leaf below the gate drove six of them over 470 um, at 396 ps of
+# clock-pin slew at typical against 150 ps (run 31). Clones share the enable
+# and scan enable nets, which are buffered again below.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_limit 64
 set gate_group 32
+set gate_span [expr {1000 * [$block getDbUnitsPerMicron]}]
 set tile [expr {100 * [$block getDbUnitsPerMicron]}]
 set clones 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} continue
   set gated [[$gate findITerm GCLK] getNet]
-  if {[llength [$gated getITerms]] <= $gate_limit + 1} continue
   set tiles [dict create]
+  set xs {}
+  set ys {}
   foreach iterm [$gated getITerms] {
     if {[$iterm getInst] eq $gate} continue
     lassign [[$iterm getInst] getLocation] x y
     dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" [list $y $x $iterm]
+    lappend xs $x
+    lappend ys $y
   }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength [$gated getITerms]] <= $gate_limit + 1 && $span <= $gate_span} continue
   set groups {}
   dict for {key sinks} $tiles {
     set sinks [lsort -integer -index 1 $sinks]
