@@ -88,9 +88,14 @@ proc endpoint_slacks {file} {
 }
 
 # Fanout is left to sign-off, which sets antenna diodes aside: the timer
-# counts them as loads, up to 12 on one net.
+# counts them as loads, up to 12 on one net. The violation counts leave out
+# a pin within a tolerance of its limit, which sign-off counts: run 31 ended
+# with u_plane0.dout[22] at 0.3009 pF against 0.3 pF, a count of zero and a
+# worst capacitance slack of -0.0009 pF. The worst slacks are read as well.
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$misses == 0 && ([sta::max_slew_check_slack] < 0 || [sta::max_capacitance_check_slack] < 0)} { set misses 1 }
+  return $misses
 }
 
 proc worst_slack {delay corner} {
@@ -246,6 +251,15 @@ proc buffer_antenna_gates {report_file} {
 proc drive_long_wires {} {
   set strong sg13g2_buf_8
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+
+  # A worst pin that the violator list leaves out (electrical_misses)
+  if {[sta::max_capacitance_check_slack] < 0 && [sta::max_capacitance_violation_count] == 0} {
+    with_output_to_variable worst { report_check_types -max_capacitance -verbose }
+    if {[regexp {Pin (\S+) } $worst -> name]} {
+      append report "\n$name 0 0 0 (VIOLATED)"
+    }
+  }
+
   set driven [dict create]
   set loads [dict create]
   foreach line [split $report "\n"] {
@@ -393,8 +407,11 @@ proc balance_table_clocks {} {
 # and 53 capacitance misses at sign-off). Each round is judged on the
 # extraction of what the round before it routed, and the rounds stop once
 # that meets the targets, so an estimate that was wrong for a repaired net is
-# mended from its routed wire in the next round.
-set repair_rounds 3
+# mended from its routed wire in the next round. Run 31's third round left
+# u_plane_writer.hold_bank[332] at 0.039 ns of hold at fast: the round's hold
+# cell on it was judged at 0.060 ns on its estimate, and no round was left
+# to judge it on its extraction.
+set repair_rounds 4
 set changed 0
 set database $build/routed.odb
 for {set round 1} {$round <= $repair_rounds} {incr round} {
