@@ -160,7 +160,8 @@ Release 1.1's grid current share is that of its own record at its own
 Next attempt
 ------------
 
-Nothing below has run through the whole flow.
+The clock tree and ECO changes below are in the flow after run 31. None
+of them has run through the whole flow.
 
 - Clock tree. A gate of at most 64 registers is split into clones by 100 um
   tile, like the larger gates, when its registers span more than 1,000 um
@@ -186,10 +187,14 @@ Nothing below has run through the whole flow.
       capacitance        0.30
       Slack             -0.00 (VIOLATED)
 
-  The round should judge the worst slack itself
-  (``sta::max_capacitance_check_slack``) and buffer that pin's net. Why
-  the round's ``repair_design -cap_margin 20`` left a net at the limit was
-  not found.
+  The round now also reads the worst slew and capacitance slacks
+  (``sta::max_capacitance_check_slack``), and a worst pin that the
+  violator list leaves out gets a strong buffer at its driver like the
+  listed ones. On run 31's last extraction that step counted the one miss
+  and buffered the net, which then read +0.004 pF of slack on its
+  placement estimate. The ECO also has a fourth round now. Why the
+  round's ``repair_design -cap_margin 20`` left a net at the limit was not
+  found.
 - No stage before sign-off reads clock-pin slew. The clock tree stage
   should report it at typical.
 
