@@ -131,7 +131,9 @@ chains (40,932 bits), the four-state reset on the synthesized and final
 netlists, electromigration (worst 28.3% of the limit, Metal1), no
 TopMetal2, the outline and scan targets, the abstract, the timing models
 (-40 to +39 ps of the block's), netlist against GDS, the MBIST fault cases
-on the RTL and the final netlist, and the power window.
+on the RTL and the final netlist, and the power window. ``make
+checks-bad`` then ran on the same build, and each of the ten checks failed
+on its bad input.
 
 ====================================  ==================  ==================
 figure                                release 1.1         run 31
