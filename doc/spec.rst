@@ -416,9 +416,9 @@ registers each, one slot of every slice) and the MBIST collars' gate are
 split for their size. The 31 collecting word gates (42 registers each) lie
 along the hold bank over 1,000 to 1,540 um and are split for their spread.
 That rule came after run 31, whose tree drove six of a word's registers over
-470 um from one leaf at 396 ps of clock-pin slew at typical, and it has been
-tried at the clock tree stage only. The clones share the gate's
-enable and test enable.
+470 um from one leaf at 396 ps of clock-pin slew at typical. With it, run 32
+made 1,034 clones, and its worst register clock pin read 119 ps at typical.
+The clones share the gate's enable and test enable.
 
 Registers are gated wherever a group is written together and seldom. The
 gates that carry most of the load are:
@@ -536,29 +536,29 @@ move the count by about half, which is why the specification's ceiling of
 ``flow/cell_counts.tcl``, by the step that added each cell, from the final
 database of run 28, from the routed database of run 29, which holds the
 clock power changes but stopped before its ECO, and from the final
-database of run 31.
+databases of runs 31 and 32 (run 32 is the recording run of release 1.2).
 
-====================================================  =======  ==========  ========
-cells                                                  run 28     run 29,    run 31
+====================================================  =======  ==========  ========  ========
+cells                                                  run 28     run 29,    run 31    run 32
                                                                    routed
-====================================================  =======  ==========  ========
-synthesis, scan flops included                         24,781      25,513    25,646
-tie cells, eight flops' reset pins to one               1,326       1,326     1,326
-clock tree buffers                                      4,098       4,870     4,808
-clock gate clones                                         285         635       659
-macro clock buffers                                        94          92        83
-hold cells                                              1,394       1,942     2,453
-repair buffers at placement, scan enable                1,870       1,933     1,931
-repair buffers at placement, resets                        28          26        30
-repair buffers at placement, other nets                 4,250       4,639     4,831
-repair buffers after placement                             96         118       124
-timing repair                                              99         183       128
-port buffers                                              242         254       237
-ECO buffers on long routed wires and antenna gates         26           0        36
-antenna diodes                                            310         347       418
-scan lockup latches                                         3           3         3
-total                                                  38,902      41,881    42,713
-====================================================  =======  ==========  ========
+====================================================  =======  ==========  ========  ========
+synthesis, scan flops included                         24,781      25,513    25,646    25,646
+tie cells, eight flops' reset pins to one               1,326       1,326     1,326     1,326
+clock tree buffers                                      4,098       4,870     4,808     5,593
+clock gate clones                                         285         635       659     1,034
+macro clock buffers                                        94          92        83        83
+hold cells                                              1,394       1,942     2,453     1,766
+repair buffers at placement, scan enable                1,870       1,933     1,931     2,004
+repair buffers at placement, resets                        28          26        30        30
+repair buffers at placement, other nets                 4,250       4,639     4,831     4,875
+repair buffers after placement                             96         118       124       135
+timing repair                                              99         183       128       131
+port buffers                                              242         254       237       237
+ECO buffers on long routed wires and antenna gates         26           0        36        43
+antenna diodes                                            310         347       418       503
+scan lockup latches                                         3           3         3         3
+total                                                  38,902      41,881    42,713    43,409
+====================================================  =======  ==========  ========  ========
 
 The plan's estimate left out three things. The kit's fanout limit of 8
 binds the scan enable, which reaches every one of the 10,100 flops, so its
@@ -576,6 +576,9 @@ buffers and dummy loads, 350 gate clones, 548 hold cells and 389 repair
 buffers at placement, among others. The final layout of run 31 holds 3,811
 cells more than run 28: 1,059 hold cells, 865 from synthesis, 710 clock tree
 buffers, 581 repair buffers at placement and 374 gate clones, among others.
+Run 32 splits the widely spread gates as well, which adds 375 gate clones
+and 785 clock tree buffers against run 31, while its layout needs 687 fewer
+hold cells.
 
 Power
 -----
@@ -593,21 +596,21 @@ the sign-off's seed and fails when ``signoff/sfc.toml`` states others. The
 drop and current maps are made at the traffic figure, which is the higher.
 
 The clock power changes (section Clock trees, and the ring and addressed
-staging bank above) give the figures below. The right column is the final
-layout of run 31, the recording run of those changes, which failed sign-off
-on clock-pin slew and one capacitance pin (run record Run 31), so it is not
-a released figure.
+staging bank above) give the figures below. Run 31 failed sign-off on
+clock-pin slew and one capacitance pin. Run 32, the recording run of
+release 1.2, adds the clones of widely spread gates, which cost 3.2 mW in
+the clock network.
 
-=====================  ==============  =========================
-figure at typical      release 1.1     clock power changes
-                       (run 28)        (run 31, final layout)
-=====================  ==============  =========================
-total                  125.1 mW        98.2 mW
-clock network          33.4 mW         19.3 mW
-registers              37.3 mW         22.2 mW
-logic                  5.6 mW          7.8 mW
-macros                 48.9 mW         48.9 mW
-=====================  ==============  =========================
+=====================  ============  ============  ============
+figure at typical      release 1.1   run 31        run 32
+                       (run 28)                    (release 1.2)
+=====================  ============  ============  ============
+total                  125.1 mW      98.2 mW       101.5 mW
+clock network          33.4 mW       19.3 mW       22.5 mW
+registers              37.3 mW       22.2 mW       22.2 mW
+logic                  5.6 mW        7.8 mW        7.9 mW
+macros                 48.9 mW       48.9 mW       48.9 mW
+=====================  ============  ============  ============
 
 Power grid
 ----------

@@ -3,16 +3,16 @@ sfc,bench_cycles,55097
 sfc,bench_line_pixels_per_cycle,1
 sfc,bench_pixels_per_cycle,0.8921
 sfc,bench_stall_cycles,0
-sfc,cell_area_um2,1.01247e+06
+sfc,cell_area_um2,1.07794e+06
 sfc,core_area_um2,5.04224e+06
 sfc,die_area_um2,5.43605e+06
 sfc,excepted_endpoints,6065
 sfc,exceptions,9
-sfc,hold_slack_ns,0.053383
+sfc,hold_slack_ns,0.06055
 sfc,max_delays_ns,8
 sfc,period_ns,8.333
-sfc,power_mw,112.476
-sfc,setup_slack_ns,0.186312
-sfc,synth_cells,24791
-sfc,timed_endpoints,71405
-sfc,wire_length_um,4.70186e+06
+sfc,power_mw,101.546
+sfc,setup_slack_ns,0.169955
+sfc,synth_cells,25656
+sfc,timed_endpoints,73646
+sfc,wire_length_um,4.98107e+06
