@@ -399,7 +399,7 @@ are kept with the runs.
      - The ECO's rounds and sign-off's setup at slow. In run 31 every TABLE
        address path read +0.09 to +0.33 ns on the first extraction, and the
        loop's worst endpoint after the ECO read +0.197 ns at slow (run
-       record of run 31).
+       record of run 31), and +0.170 ns in run 32.
    * - R6-5 Ungated TABLE capture registers lose the loop's skew
      - The TABLE capture registers also start paths into the lane's
        ``sum``, ``e7_last`` and ``spread_r`` registers in the same cycle.
@@ -445,8 +445,8 @@ are kept with the runs.
        other unread inputs. In scan capture the 192 TABLE capture registers
        now load the macro's output on every capture pulse.
      - minor
-     - Open. The waiver goes in with the next RTL change, since run 31 is
-       the recording run of this RTL. Scan capture is not simulated by the
+     - Open. The waiver goes in with the next RTL change, since runs 31
+       and 32, the recording runs of release 1.2, were built from this RTL. Scan capture is not simulated by the
        project.
      - The sign-off's design check, which passes.
    * - R6-9 Documents described the gated TABLE capture

@@ -17,8 +17,10 @@ clean checkout at 58de44b. The stages up to placement were copied from run
 in the clock tree and ECO scripts and in documents), and the clock tree,
 global route, detailed route and ECO ran at 95aa30e, which has the same
 flow as 58de44b. A second clean checkout of 58de44b, built from an empty
-build folder at the same thread counts, gave clock tree, global route and
-routed databases of the same size and the same ECO lines.
+build folder at the same thread counts, gave byte-equal databases from the
+clock tree to the ECO, the same final netlist and DEF, and a GDS that
+differs only in its date records (KLayout's layout comparison finds the
+two identical).
 
 Clock tree and routing
 ----------------------
@@ -74,7 +76,9 @@ chains (40,932 bits), the four-state reset on the synthesized and final
 netlists, electromigration (worst 28.9% of the limit, Metal1), no
 TopMetal2, the outline and scan targets, the abstract, the timing models
 (-42 to +41 ps of the block's), netlist against GDS, the MBIST fault cases
-on the RTL and the final netlist, and the power window.
+on the RTL and the final netlist, and the power window. ``make checks-bad``
+then ran on the same build, and each of the ten checks failed on its bad
+input.
 
 Bench, coverage and mutants were counted with the fault bench, as a
 recording run does: lines 98.75% and branches 98.89% (98.6% and 98.7% by
@@ -134,10 +138,33 @@ by 9.2 pF and its levels fell from 23 to 22. Hold cells fell by 687, most
 of it at the clock tree stage, whose database held 1,269 against 1,986 in
 run 31. The cause was not traced.
 
+Run 34: the release bars
+------------------------
+
+The record, views, maps, generated tables and pictures of run 32 were
+committed in edb0722, with an empty pending list. Run 34 is ``make signoff
+SIGNOFF_FLAGS=--release RUN_LABEL="run 34"`` on the second clone above:
+built from an empty build folder at 58de44b, whose stage inputs are those
+of edb0722, and fast-forwarded to edb0722 before the command. It rebuilt
+the views and ran the sign-off and the own checks::
+
+    PASS  rebuilt      10 of 10 items passed, 2 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sfc: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals run 32's record (power 101.55 mW, setup +0.16995 ns,
+hold +0.06055 ns), every own check passed, ``make signoff`` exited 0 and
+the checkout was left unchanged. With the release bars the bench alone
+counts: lines 98.58% and branches 98.71%, 29 of 30 mutants of the whole
+draw and 18 of 20 of the control draw. The survivors are 14 (the TAP's
+Test-Logic-Reset decode, as in earlier draws), 99 (the narrow collars'
+March read enable, which only the fault bench catches) and 111 (a
+collecting word's valid term, run 31's survivor).
+
 Not run
 -------
 
-- The release run (``--release`` from a clean checkout of the commit that
-  holds run 32's record and views, in an empty build folder) is run 33.
-- ``make checks-bad`` was not run on run 32's build. It ran on run 31's,
-  whose own checks are the same scripts.
+- The strict release run, run 33, is ``--release`` from a clean checkout
+  of edb0722 in a build folder that starts empty. It was started after
+  run 32's record was committed and had not finished when this record was
+  written.
