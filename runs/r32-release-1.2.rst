@@ -1,5 +1,5 @@
-Run 32: the recording run of release 1.2
-========================================
+Runs 32 to 34: release 1.2
+==========================
 
 Run 31 met both power targets but failed sign-off on the clock-pin slew
 below the collecting word gates and on one capacitance pin, and missed the
@@ -161,10 +161,21 @@ Test-Logic-Reset decode, as in earlier draws), 99 (the narrow collars'
 March read enable, which only the fault bench catches) and 111 (a
 collecting word's valid term, run 31's survivor).
 
-Not run
--------
+Run 33: the release run
+-----------------------
 
-- The strict release run, run 33, is ``--release`` from a clean checkout
-  of edb0722 in a build folder that starts empty. It was started after
-  run 32's record was committed and had not finished when this record was
-  written.
+Run 33 is ``make signoff SIGNOFF_FLAGS=--release RUN_LABEL="run 33"`` from
+a clean checkout of edb0722 in a build folder that started empty. Every
+database from synthesis to the final one is byte for byte equal to run
+32's; the final SPEF differs only in its date line. The sign-off::
+
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sfc: 31 passed; not applicable: frozen, levels, faults
+
+Every own check passed, ``make signoff`` exited 0 and the checkout was
+left unchanged. The bench alone gave lines 98.58% and branches 98.71%, 30
+of 30 mutants of the whole draw and 18 of 20 of the control draw; the
+survivors are 99 (the narrow collars' March read enable, which only the
+fault bench catches) and 110 (a collecting word's valid term). Run 34's
+draw, on the same design, had left survivor 14 as well.
