@@ -90,7 +90,7 @@ netlist. In run 26::
     PASS rtl narrow_cell0: MBIST_STATUS 0x4002, fail bits of VECTORS0, done after 5244 cycles, 0 s
     PASS netlist narrow_cell0: MBIST_STATUS 0x4002, fail bits of VECTORS0, done after 5244 cycles, 12 s
     PASS netlist pair: MBIST_STATUS 0x8022, fail bits of ERRORS, VECTORS1, done after 5244 cycles, 20 s
-    PASS mbist_fault: 8 cases on the RTL and on /var/cache/sfc-r26/build/sfc/final/sfc.v, each with exactly its fail bits, 50 s
+    PASS mbist_fault: 8 cases on the RTL and on build/sfc/final/sfc.v, each with exactly its fail bits, 50 s
 
 Its bad input ties the D pin of VECTORS0's sticky fail flop to 0 in a copy
 of the netlist, and the check fails on ``narrow_dout0`` and
@@ -189,7 +189,7 @@ passed, among them::
 
     PASS em: worst share of the limit at 1.25 times the load: Metal1 32.2%, Via1 7.0%, Via2 7.0%, Via3 7.0%, Via4 7.0%, Metal5 15.5%, TopVia1 4.3%, TopMetal1 3.8% (allowed 70%)
     PASS timing_model: 544 timed ports at slow and fast, model slack from -37 to +49 ps of the block's, within +50 and -100 ps
-    PASS mbist_fault: 8 cases on the RTL and on /var/cache/sfc-r27/build/sfc/final/sfc.v, each with exactly its fail bits, 53 s
+    PASS mbist_fault: 8 cases on the RTL and on build/sfc/final/sfc.v, each with exactly its fail bits, 53 s
 
 ``make signoff`` exited 0, and ``git status`` showed the checkout unchanged.
 ``make checks-bad`` then ran on run 27's build, and every own check failed on
@@ -250,7 +250,7 @@ passed, ``make signoff`` exited 0, and ``git status`` showed the checkout
 unchanged::
 
     PASS timing_model: 544 timed ports at slow and fast, model slack from -37 to +49 ps of the block's, within +50 and -100 ps
-    PASS mbist_fault: 8 cases on the RTL and on /var/cache/sfc-r28/build/sfc/final/sfc.v, each with exactly its fail bits, 36 s
+    PASS mbist_fault: 8 cases on the RTL and on build/sfc/final/sfc.v, each with exactly its fail bits, 36 s
 
 The pictures, the maps and the generated tables of the integration notes
 were made from run 27's build, which run 28 rebuilt byte for byte.
