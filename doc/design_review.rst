@@ -26,6 +26,16 @@ the same way: its reviewer ran both forms of the RTL side by side on the
 unchanged bench at three seeds, in Verilator and in Icarus from unknown
 start-up values, found no difference, and reported R6-5 to R6-9.
 
+Release 1.3 adds spare cells to the base layout and makes the APL band
+hysteresis as a metal-only change on it (ECO 1). The plan was first read
+against the requirements and the released documents, and its five faults
+(EC-1 to EC-5 below, with the tests named for them) were fixed before any of
+it was built. The change and the spare-cell plan were then reviewed by a
+reviewer who had no part in them, who parsed the release 1.2 netlist and
+layout for the cut nets, fanouts and unit boxes and synthesised the
+hysteresis logic alone onto the spare types, and reported R7-1 to R7-9. That
+reviewer ran no flow stage, timing analysis or simulation.
+
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
 model, and in every run the receiver fails on a fifth word after a fall of
@@ -445,9 +455,8 @@ are kept with the runs.
        other unread inputs. In scan capture the 192 TABLE capture registers
        now load the macro's output on every capture pulse.
      - minor
-     - Open. The waiver goes in with the next RTL change, since runs 31
-       and 32, the recording runs of release 1.2, were built from this RTL. Scan capture is not simulated by the
-       project.
+     - Closed in release 1.3's base, whose ungated wrapper waives the
+       unread input. Scan capture is not simulated by the project.
      - The sign-off's design check, which passes.
    * - R6-9 Documents described the gated TABLE capture
      - The specification counted 14 read capture gates, hung every macro on
@@ -457,3 +466,150 @@ are kept with the runs.
      - The specification's section Clock trees, R6-4, the README and the
        comments follow the change.
      - Reading of the documents against the RTL and the flow.
+   * - EC-1 A netlist difference finds no small change
+     - Synthesis flattens the block and maps it in one ABC run, so every
+       logic cell of the patched netlist gets a new name. The difference
+       against the base is the whole input cone of each changed register,
+       mapped to cells (a221oi, nand3) that no spare group holds.
+     - serious
+     - ECO 1's logic is a small module cut at named registers and nets of
+       the base, synthesised alone onto the spare types and bound to
+       nearby spares.
+     - The ECO configuration's equivalence and rtl checks of the
+       reconnected netlist against the synthesised patched RTL, and the
+       ECO stage's list of bound spares.
+   * - EC-2 Spare flops with every input tied cannot join a chain
+     - A spare flop with a tied clock stops the stitcher's clock lookup.
+       Added after stitching, ECO 1's four ``hclk`` and seven ``clk_px``
+       flops would need chain links and lockup latches that a metal-only
+       change cannot add.
+     - serious
+     - Spare flops are clocked by their own domain's ungated clock and
+       stitched into the eight chains. Only data and reset are tied.
+     - ``make check-scan-shift`` through every chain and the chain
+       balance on the base and ECO 1 layouts.
+   * - EC-3 No antenna repair fits a metal-only change
+     - Every antenna repair of the flow inserts diodes or buffers, which
+       the frozen check counts as added cells. A HYSTERESIS bit runs from
+       the registers to the snapshot flop, a long net of the kind that
+       needed diodes before (503 in run 32).
+     - serious
+     - Spare groups hold a diode. The ECO joins a spare diode or buffer
+       to a net that breaks the rule, and runs no repair that inserts
+       cells.
+     - The ECO configuration's antenna check with its frozen group
+       passing (no cell added).
+   * - EC-4 A 90% capacitance target cannot be read from the sign-off
+       report
+     - The sign-off prints only the pin with the least slack in fF.
+       Limits run from 0.3 to 4.8 pF, so a buf_4 at 1.10 of 1.2 pF (92%)
+       is not the pin printed.
+     - serious
+     - An own check at slow reads every output pin's load and slew
+       against its own limit and fails above 90%.
+     - ``make check-pin-margin`` on the base and ECO 1 layouts, and its
+       bad input in ``make checks-bad``.
+   * - EC-5 Hysteresis on the band misreads thresholds out of order
+     - With T1 = 0xC0, T2 = 0x40, T3 = 0x80 and HYSTERESIS 10, apl 0x90
+       gives band 2, and a next apl of 0xB8 counts T1 if the band alone
+       is kept, giving band 3 where apl never reached T1. An 8-bit sum
+       wraps at apl 250 plus 10.
+     - serious
+     - One bit per threshold records whether it counted at the last
+       decision, and the sum is taken in 9 bits.
+     - ECO 1's hysteresis bench: thresholds out of order, apl alternating
+       across a threshold, and HYSTERESIS 15 with apl near 255.
+   * - R7-1 Fanout limit of 8 on the cut nets
+     - Synthesised alone, the patch gives ``snapshot_valid`` 33 loads and
+       ``apl[5]`` 11. In the base these nets already end in buffer trees
+       with 5 to 9 free loads, and behind the port buffers of
+       ``ahb_hwdata[25]`` and ``[27]`` every net holds 8 loads. The plan
+       counted no buffers.
+     - serious
+     - The ECO joins each patch input to the net of the base's buffer
+       tree that has a free load nearest to it, and drives the patch's
+       own nets of more than 8 loads through spare buf_4 cells. ECO 1's
+       needs count 10 buffers.
+     - The sign-off's electrical check (fanout) on ECO 1's layout.
+   * - R7-2 Too few spares within reach
+     - The 24 groups first planned in the budget controller and the
+       registers give 96 NAND2 and 72 NOR2, against 116 and 104 for twice
+       ECO 1's needs. Only 26% of the row area lies within 250 um of the
+       two units, so few grid groups count.
+     - serious
+     - 36 groups at the two units (22 in the budget controller, 14 in the
+       registers) and a mix of 23 cells with four NAND2 and four NOR2.
+       The placement stage counts each type within reach and stops below
+       twice the need.
+     - The placement stage's count (``reports/spares.txt``) on the base
+       run.
+   * - R7-3 dont_touch on spare flops stops the run
+     - Stitching, tie sharing and the clock tree builder reconnect the
+       spare flops' pins, and each stops with ODB-0370 on a dont_touch
+       instance.
+     - serious
+     - Spare logic is dont_touch from tie sharing on; spare flops are
+       fixed but free. ECO 1 clears dont_touch on a spare before it joins
+       it.
+     - The base run through the clock tree, and ECO 1's stage.
+   * - R7-4 Unlisted crossing from spare flops
+     - The HYSTERESIS path runs from four spare ``hclk`` flops to four
+       spare ``clk_px`` flops whose output nets the stitcher names
+       ``scan_q_*``. No crossing entry matches, so the crossings check
+       fails.
+     - serious
+     - ECO 1 renames each bound flop's output net after its RTL register
+       (``u_regs.set_thresholds[24]`` to ``[27]``,
+       ``u_budget.snap_thresholds[24]`` to ``[27]``), which the settings
+       entry covers and equivalence matches.
+     - The ECO configuration's crossings and equivalence checks.
+   * - R7-5 Cut list against the netlist
+     - ``u_regs.phase_word`` is merged into ``phase_index``. The read
+       data flops' D folds the read multiplexer and the hold into one
+       gate, so a patch that decodes the word alone returns HYSTERESIS
+       for a read at 0x1018 (a table window). The pixel-domain reset has
+       no named net, and the reset synchroniser alone leaves the counted
+       bits set across an MBIST test.
+     - minor
+     - Cuts are made at register pins and named nets found in the base's
+       netlist, the read term takes the read data flops' present D net
+       and adds HYSTERESIS under the register read of THRESHOLDS, and the
+       reset is formed from the synchroniser and the MBIST hold.
+     - Equivalence of ECO 1's netlist, and the hysteresis bench's read of
+       0x1018 and MBIST test between two decisions.
+   * - R7-6 Counted bits must clear through their data input
+     - An asynchronous clear on a spare flop's reset pin differs from the
+       patched RTL, whose pixel domain clears synchronously, and
+       equivalence compares resets.
+     - minor
+     - ``clk_px`` spares keep their reset pin tied and clear through D.
+       Only the HYSTERESIS registers use the settings reset.
+     - Equivalence, and the hysteresis bench's pixel-domain reset between
+       two decisions.
+   * - R7-7 Hysteresis with an invalid snapshot
+     - After a commit of HYSTERESIS 15, both resets together return the
+       thresholds to 0xC08040, but snapshot flops without a reset still
+       hold 15.
+     - minor
+     - HYSTERESIS in use is 0 while the snapshot is not valid.
+     - The hysteresis bench's case with both resets after a commit, and
+       equivalence.
+   * - R7-8 The flow's route steps add cells
+     - The detailed route and ECO stages repair antennas with diodes,
+       repair timing with buffers and place fill again, which the frozen
+       check counts as added cells and changed base layers.
+     - minor
+     - ECO 1 has a route step of its own: incremental global route, the
+       touched nets' wires removed, detailed route. It runs no repair
+       that inserts cells and no fill step.
+     - The ECO configuration's frozen check (cells_added 0, cells_moved
+       0).
+   * - R7-9 Power of the spare flops not given
+     - The plan said their clock power is given under Power, which had no
+       figure. From the typical Liberty a clocked spare flop takes about
+       3 uW.
+     - minor
+     - The figure comes from the base's sign-off power against release
+       1.2.
+     - The sign-off's power check on the base, in the specification's
+       section Power.

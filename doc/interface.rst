@@ -210,7 +210,8 @@ addr    name        access  reset        contents
 0x010   FRAME_TIME  RW      0xFFFFFF     23:0 frame time in ``clk_px`` cycles
 0x014   LINE_TIME   RW      0            15:0 addressing time of one line of one
                                          subfield, ``clk_px`` cycles
-0x018   THRESHOLDS  RW      0xC08040     T1 in 7:0, T2 in 15:8, T3 in 23:16
+0x018   THRESHOLDS  RW      0xC08040     T1 in 7:0, T2 in 15:8, T3 in 23:16,
+                                         HYSTERESIS in 27:24 (ECO 1)
 0x01C   COUNTS      RW      0x080A0C0E   subfield count of page 0 in 3:0,
                                          page 1 in 11:8, page 2 in 19:16,
                                          page 3 in 27:24
@@ -222,6 +223,11 @@ addr    name        access  reset        contents
 to
 0x07C
 ======  ==========  ======  ===========  ===========================================
+
+HYSTERESIS is the band hysteresis in APL levels, 0 to 15 (specification,
+section Frame budget). It belongs to the settings set, so a commit snapshots
+it with the thresholds. The base layout of release 1.3 reads bits 27:24 as 0
+and ignores writes to them. ECO 1 implements the field.
 
 CENTERS holds the 14 temporal centres of each page (specification, section
 Displacements). Word k of page p is at 0x040 + 16p + 4k and holds centre s = 4k

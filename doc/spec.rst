@@ -257,10 +257,19 @@ The budget controller sums ``R + G + B`` over every pixel of the frame. When
 the frame ends it computes
 
 - ``apl = floor((sum >> 10) / (3 * L))``, 0 to 255,
-- ``band`` = the number of the thresholds T1, T2, T3 that ``apl`` is at least
-  (0 to 3),
+- ``band`` = the number of the thresholds T1, T2, T3 that count (0 to 3),
+  where threshold k counts when ``apl >= T_k``, or when it counted at the
+  previous decision and ``apl + HYSTERESIS >= T_k``, the sum taken in 9 bits,
 - for each page i with count ``n_i``: ``need_i = n_i * L * LINE_TIME +
   SUSTAIN[band]``, and page i fits if ``need_i <= FRAME_TIME``.
+
+The controller keeps one bit per threshold that records whether it counted at
+the last decision, since the thresholds may be in any order and the band alone
+does not say which of them counted. The three bits clear with the pixel-domain
+reset, and so with an MBIST test. With HYSTERESIS at 0 the band is the number
+of thresholds that ``apl`` reaches, as in release 1.2. HYSTERESIS is
+implemented by ECO 1 (section Spare cells and ECO 1). The base layout reads it
+as 0 and decides the band without it.
 
 The quotient is taken by a sequential divider, and the whole decision is
 ready well within the vertical blanking. The next frame takes the fitting page
@@ -399,6 +408,102 @@ shift mode, and the shift constraints drop the hold check on paths from one
 tree into another that end on a D pin. These are the functional crossings
 (about 660 pins in run 18). Chain hops between trees end on scan inputs
 and keep their hold check.
+
+Spare cells and ECO 1
+---------------------
+
+Release 1.3 puts spare cells into the base layout, so that a later change of
+function can be made in the routing layers alone, and makes one such change,
+ECO 1 (the band hysteresis of section Frame budget), on that base.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is 23 cells of one fixed mix, chosen from what ECO 1 needs when
+its logic is synthesised alone onto these types (below):
+
+==================  =====  =========================================
+cell                count  use
+==================  =====  =========================================
+sg13g2_sdfrbpq_1    1      scan flip-flop with asynchronous reset
+sg13g2_nand2_1      4      logic
+sg13g2_nor2_1       4      logic
+sg13g2_a21oi_1      3      logic
+sg13g2_o21ai_1      3      logic
+sg13g2_inv_1        3      logic
+sg13g2_xor2_1       1      sums
+sg13g2_xnor2_1      1      sums and compares
+sg13g2_mux2_1       1      enables and selects
+sg13g2_buf_4        1      fanout, slew or capacitance repair
+sg13g2_antennanp    1      antenna diode
+==================  =====  =========================================
+
+The placement stage adds the groups after global placement, before the scan
+chains are stitched (``flow/spares.tcl``). There are 54 groups, 1,242 cells.
+The script finds the standard-cell area by query (the rows minus the macros
+and a 20 um halo) and puts 12 groups on an even lattice over it. The other 42
+go to the control logic, found by query as the box that holds the middle 80%
+of each unit's flip-flops in x and in y: 22 in the budget controller, 14 in
+the registers, 3 in the TAP and MBIST controller (the collars left out) and 3
+in the plane writer's control (its data registers left out). Each group's
+cells are placed at its point and legalised with the rest of the design, and
+then fixed. From tie sharing on, the spare logic is kept out of sizing,
+buffering and removal (dont_touch). The spare flip-flops stay free of that
+flag, because the clock tree builder and the scan stitching must connect
+them, and no repair has a reason to change a flip-flop that drives only a
+scan input.
+
+Logic inputs are tied through the shared tie cells and outputs are left open.
+The flip-flop's data and reset inputs are tied (data low, reset inactive), its
+clock pin is on its own domain's ungated clock (``hclk`` for the groups in the
+registers, ``clk_px`` for all others), and the scan stitching takes it into
+the eight chains like any other flip-flop, so the chains stay balanced to
+within one flip-flop with the spares counted. An ECO then changes only the
+data and reset connections of a spare flip-flop and needs neither a new clock
+sink nor a new chain link. The buffer's input is tied low. The diode has no
+connection until an ECO joins it to a net.
+
+ECO 1's logic, synthesised alone onto the spare types, takes 48 NAND2, 34
+NOR2, 46 A21OI, 52 O21AI, 39 inverters, 10 XNOR2 and 3 XOR2 cells, about 10
+buffers to keep its nets within the fanout limit of 8, and 7
+``clk_px`` and 4 ``hclk`` flip-flops. The base must hold at least twice each
+of these within reach of the budget controller and the registers, which we
+take as 250 um from their boxes, with the flip-flops counted in their own
+clock domain. The placement stage counts them and stops when any type falls
+short, and lists the groups and the counts in ``reports/spares.txt``.
+
+Spare flip-flops are clocked in every cycle, so they cost clock power. Their
+figure is given under Power.
+
+ECO 1
+~~~~~
+
+ECO 1 is a metal-only change on the base's final database. Its RTL, model and
+bench changes are patches in ``eco/eco1/`` that make applies to a copy in the
+build folder. The ECO's logic is written as a small patch module cut at named
+registers and nets of the base:
+
+- ``u_regs.set_thresholds[27:24]`` are four spare ``hclk`` flip-flops with
+  the settings reset, loaded through a MUX2 from ``ahb_hwdata[27:24]`` when
+  the THRESHOLDS write enable (the enable net of the register's clock gate) is
+  high. The read data register's bits 27:24 take them while THRESHOLDS is
+  addressed.
+- ``u_budget.snap_thresholds[27:24]`` are four spare ``clk_px`` flip-flops
+  loaded through a MUX2 when the snapshot is taken (the enable net of the
+  snapshot's clock gate).
+- Three spare ``clk_px`` flip-flops hold the counted bits, cleared by the
+  pixel-domain reset and loaded in the band state.
+- The band registers' data inputs are cut from the base's band logic and
+  driven by the patch, which forms the 9-bit sum and the six compares.
+
+The patch is synthesised on its own onto the spare types, each of its cells
+bound to the nearest free spare of its type to the pins it joins, and
+connected. Every changed net is routed again on Metal1 to Metal5, and the
+ECO adds, moves and removes no cell. Repairs of slew, capacitance, hold and
+antennas use spare buffers and diodes or a change of layer only. The
+sign-off's equivalence of the reconnected netlist against the synthesised
+patched RTL shows that the patch is correct, and its frozen check shows that
+cells, placement, pins, outline and the base layers are unchanged.
 
 Clock trees
 -----------

@@ -70,6 +70,12 @@ module sfc_sram_512x64 #(
       dout <= sram_dout;
     end
   end else begin : g_free_capture
+    // Only the gated capture reads the scan enable.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_scan_en;
+    assign unused_scan_en = scan_en;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always_ff @(posedge clk) begin
       dout <= sram_dout;
     end
