@@ -143,6 +143,9 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 foreach flop $capture_flops { $flop setPlacementStatus PLACED }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/stitch.tcl
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -197,6 +200,12 @@ proc share_ties {master_name port fanout} {
 }
 share_ties [lindex $tie_high 0] [lindex $tie_high 1] 8
 share_ties [lindex $tie_low 0] [lindex $tie_low 1] 8
+
+# Spare logic is kept out of sizing, buffering and removal from here on. The
+# flops stay free, since a dont_touch flop stops the clock tree builder
+# (ODB-0370), and no repair has a reason to change a flop that drives only a
+# scan input.
+tie_spares
 write_db $build/global.odb
 
 # REPAIR AND LEGALIZE
@@ -214,6 +223,7 @@ write_db $build/global.odb
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement
+foreach inst $spare_cells { $inst setPlacementStatus FIRM }
 
 # TIMING REPAIR
 # repair_timing can string dozens of rebuffer cells along a side path and

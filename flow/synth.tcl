@@ -7,7 +7,9 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
 # READ
 foreach lib $slow_libs { yosys read_liberty -lib $lib }
-yosys read_slang --ignore-assertions --top sfc {*}[lsort [glob rtl/*.sv]]
+# A patched copy of the RTL may stand in for rtl/ (RTL_DIR)
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+yosys read_slang --ignore-assertions --top sfc {*}[lsort [glob $rtl_dir/*.sv]]
 yosys hierarchy -top sfc
 
 # Each MBIST collar keeps its own registers so that it can sit at its macro.
