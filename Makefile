@@ -35,7 +35,7 @@ $(BUILD)/stamps/scan: flow/scan.tcl FORCE
 	$(stamp)
 $(BUILD)/stamps/grid: flow/grid.tcl FORCE
 	$(stamp)
-$(BUILD)/stamps/place: flow/place.tcl flow/stitch.tcl flow/config.tcl $(SDC) FORCE
+$(BUILD)/stamps/place: flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/config.tcl $(SDC) FORCE
 	$(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl flow/macro_clocks.tcl $(SDC) FORCE
 	$(stamp)
@@ -131,6 +131,67 @@ views: $(BUILD)/final/sfc.gds $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc $
 
 views-commit: views
 	cp $(addprefix $(BUILD)/final/,$(COMMITTED_VIEWS)) views/
+
+# ECO 1
+# A metal-only change on the base's final database. Its RTL, model and bench
+# changes are patches that are applied to a copy in the build folder, so the
+# base's sources and scripts stay as they are. A patch that does not apply
+# stops the build.
+ECO1 := build/sfc_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
+
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views
+eco1-src: $(ECO1_SRC)/design.json
+eco1-synth: $(ECO1)/synth/sfc.v
+eco1: $(ECO1)/eco.odb
+eco1-final: $(ECO1)/final/sfc.gds
+
+$(ECO1)/stamps/src: design.json eco/design_copy.py $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO1_PATCHES) FORCE
+	$(stamp)
+$(ECO1)/stamps/synth: flow/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+$(ECO1)/stamps/patch: eco/eco1/logic.sv eco/patch_synth.tcl flow/config.tcl FORCE
+	$(stamp)
+$(ECO1)/stamps/eco: eco/eco1/cuts.tcl eco/metal_eco.tcl flow/config.tcl FORCE
+	$(stamp)
+
+$(ECO1_SRC)/design.json: $(ECO1)/stamps/src
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -d $(ECO1_SRC) --batch --forward --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) eco/design_copy.py design.json $(ECO1_SRC) > $@.new && mv $@.new $@
+
+# The patched RTL, synthesised whole, is the reference of ECO 1's sign-off.
+$(ECO1)/synth/sfc.v: $(ECO1_SRC)/design.json $(ECO1)/stamps/synth
+	@mkdir -p $(ECO1)/synth $(ECO1)/logs
+	RTL_DIR=$(ECO1_SRC)/rtl BUILD=$(ECO1) $(YOSYS) -c flow/synth.tcl > $(ECO1)/logs/synth.log 2>&1 || (tail -20 $(ECO1)/logs/synth.log; exit 1)
+
+# The ECO's logic alone on the spare types
+$(ECO1)/patch/logic.v: $(ECO1)/stamps/patch
+	@mkdir -p $(ECO1)/patch $(ECO1)/logs
+	PATCH_SOURCE=eco/eco1/logic.sv PATCH_TOP=eco1_logic PATCH_NETLIST=$@ \
+	  $(YOSYS) -c eco/patch_synth.tcl > $(ECO1)/logs/patch.log 2>&1 || (tail -20 $(ECO1)/logs/patch.log; exit 1)
+
+# Bound, joined and routed on the base's final database
+$(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
+	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	BUILD=$(ECO1) BASE_DB=$(BUILD)/final/sfc.odb PATCH_NETLIST=$(ECO1)/patch/logic.v CUTS=eco/eco1/cuts.tcl ECO_NAME=eco1 \
+	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/metal_eco.tcl > $(ECO1)/logs/eco.log 2>&1 || (tail -20 $(ECO1)/logs/eco.log; exit 1)
+
+# ECO 1's hand-off views, made by the base's rules in its own folder. The
+# database is taken as it is, so make does not look for the base's stages
+# there, and the rules below stand only outside that call.
+ifneq ($(BUILD),$(ECO1))
+$(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
+	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb $(ECO1)/final/sfc.gds
+
+eco1-views: $(ECO1)/final/sfc.gds
+	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb views
+endif
 
 # VERIFICATION
 cases:

@@ -1,0 +1,494 @@
+# Metal-only ECO: binds a patch netlist to free spare cells of the base's
+# final database, joins it at its cut points and routes the changed nets.
+# No cell is added, moved or removed.
+source flow/config.tcl
+set build $::env(BUILD)
+set patch_netlist $::env(PATCH_NETLIST)
+set eco_name $::env(ECO_NAME)
+source $::env(CUTS)
+
+read_views slow
+read_db $::env(BASE_DB)
+set_thread_count $threads
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+set report [open $build/reports/${eco_name}_bind.txt w]
+
+# PATCH NETLIST
+# Yosys's gate-level Verilog: port declarations, cells with named pin
+# connections, and assignments between nets.
+set stream [open $patch_netlist]
+set text [read $stream]
+close $stream
+regsub -all {/\*.*?\*/} $text {} text
+regsub -all {//[^\n]*} $text {} text
+set statements [split [string map {"\n" " "} $text] ";"]
+
+proc bits {range name} {
+  if {$range eq ""} { return [list $name] }
+  regexp {\[(\d+):(\d+)\]} $range -> high low
+  set result {}
+  for {set bit $low} {$bit <= $high} {incr bit} { lappend result "$name\[$bit\]" }
+  return $result
+}
+
+set inputs {}
+set outputs {}
+set patch_cells {}
+set aliases [dict create]
+foreach statement $statements {
+  set statement [string trim $statement]
+  if {[regexp {^(input|output)\s+(\[\d+:\d+\])?\s*\\?(\S+)$} $statement -> direction range name]} {
+    foreach bit [bits $range $name] { lappend ${direction}s $bit }
+  } elseif {[regexp {^assign\s+\\?(\S+)\s*=\s*\\?(\S+)$} $statement -> left right]} {
+    dict set aliases $left $right
+  } elseif {[regexp {^(sg13g2_\w+)\s+\\?(\S+)\s*\((.*)\)$} $statement -> master name pins]} {
+    set connections {}
+    foreach {whole pin net} [regexp -all -inline {\.(\w+)\(\s*\\?([^\s)]+)\s*\)} $pins] {
+      lappend connections $pin $net
+    }
+    lappend patch_cells [list $name $master $connections]
+  } elseif {$statement ne "" && ![regexp {^(module|endmodule|wire)\b} $statement]} {
+    error "eco: cannot read '$statement' in $patch_netlist"
+  }
+}
+puts $report "patch: [llength $patch_cells] cells, [llength $inputs] inputs, [llength $outputs] outputs"
+
+# A patch net that an assignment renames is the net it names
+proc patch_net {name} {
+  for {set depth 0} {$depth < 10 && [dict exists $::aliases $name]} {incr depth} {
+    set name [dict get $::aliases $name]
+  }
+  return $name
+}
+
+# SPARES
+# Every spare cell whose pins are tied or open, by master. A spare flop's
+# clock domain is read from the clock port that its tree comes from.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc is_tie_net {net} {
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  set key $master
+  if {[[$inst getMaster] isSequential]} {
+    set key "$master:[clock_port_of [[$inst findITerm CLK] getNet]]"
+    if {![is_tie_net [[$inst findITerm D] getNet]]} continue
+  } else {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+      if {![$iterm isOutputSignal] && ![is_tie_net [$iterm getNet]]} { set used 1 }
+    }
+    if {$used} continue
+  }
+  dict lappend free_spares $key $inst
+}
+set spares_before [dict create]
+dict for {key list} $free_spares { dict set spares_before $key [llength $list] }
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc take_spare {key x y} {
+  if {![dict exists $::free_spares $key] || [llength [dict get $::free_spares $key]] == 0} {
+    error "eco: no free spare $key left"
+  }
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst [dict get $::free_spares $key] {
+    lassign [center_of $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set list [dict get $::free_spares $key]
+  set inst [lindex $list $best]
+  dict set ::free_spares $key [lreplace $list $best $best]
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# CUT POINTS
+# A base net by name, a top port's net behind its port buffer, or the net on
+# the D pin of the flop that drives a named net.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+
+proc flop_of {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name in the base" }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} { error "eco: $name is not driven by a flop" }
+  return [$driver getInst]
+}
+
+proc base_net {reference} {
+  if {[string match D:* $reference]} {
+    set net [[[flop_of [string range $reference 2 end]] findITerm D] getNet]
+    if {$net eq "NULL"} { error "eco: $reference has no net" }
+    return $net
+  }
+  set bterm [$::block findBTerm $reference]
+  if {$bterm ne "NULL"} {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [driver_of [$bterm getNet]]
+      if {$driver eq ""} { error "eco: output port $reference has no port buffer" }
+      return [[[$driver getInst] findITerm A] getNet]
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+    if {[llength $loads] != 1} { error "eco: port $reference has [llength $loads] loads, not its port buffer alone" }
+    return [[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  set net [$::block findNet $reference]
+  if {$net eq "NULL"} { error "eco: no net $reference in the base" }
+  return $net
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+  return $count
+}
+
+# The nets that carry a base net's value: the net and those below its
+# buffers
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} { lappend nets $out }
+    }
+  }
+  return $nets
+}
+
+# PLACES
+# Each patch cell is bound where its pins pull it: the drivers of its base
+# nets and, after a few passes, the other patch cells. Cells are then bound
+# in order, the most tied to the base first, each to the nearest free spare.
+set register_names {}
+foreach register $eco_registers { lappend register_names [lindex $register 0] }
+set input_net [dict create]
+set input_register [dict create]
+foreach {port reference} $eco_inputs {
+  if {$reference in $register_names} {
+    dict set input_register $port $reference
+  } else {
+    dict set input_net $port [base_net $reference]
+  }
+}
+foreach port $inputs {
+  if {![dict exists $input_net $port] && ![dict exists $input_register $port]} { error "eco: input $port has no cut point" }
+}
+
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} { return [center_of [$driver getInst]] }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "eco: net [$net getName] has neither driver nor port"
+}
+
+set anchor_x 0
+set anchor_y 0
+dict for {port net} $input_net {
+  lassign [net_place $net] x y
+  incr anchor_x $x
+  incr anchor_y $y
+}
+set anchor_x [expr {$anchor_x / [dict size $input_net]}]
+set anchor_y [expr {$anchor_y / [dict size $input_net]}]
+
+set position [dict create]
+foreach cell $patch_cells { dict set position [lindex $cell 0] [list $anchor_x $anchor_y] }
+foreach register $eco_registers { dict set position [lindex $register 0] [list $anchor_x $anchor_y] }
+
+# Members of each patch net: cells and registers by name. A net from the
+# base pulls its members to its driver with four times the weight.
+set members [dict create]
+foreach cell $patch_cells {
+  lassign $cell name master connections
+  foreach {pin net} $connections { dict lappend members [patch_net $net] $name }
+}
+foreach register $eco_registers {
+  lassign $register name domain d_port reset
+  dict lappend members [patch_net $d_port] $name
+}
+dict for {port name} $input_register { dict lappend members $port $name }
+
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach name [dict keys $position] {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    dict for {net names} $members {
+      if {[lsearch -exact $names $name] < 0} continue
+      if {[dict exists $input_net $net]} {
+        lassign [net_place [dict get $input_net $net]] x y
+        incr sum_x [expr {4 * $x}]
+        incr sum_y [expr {4 * $y}]
+        incr count 4
+      }
+      foreach other $names {
+        if {$other eq $name} continue
+        lassign [dict get $position $other] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} { dict set position $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+  }
+}
+
+# BINDING
+set bound [dict create]
+foreach register $eco_registers {
+  lassign $register name domain d_port reset
+  lassign [dict get $position $name] x y
+  dict set bound $name [take_spare "sg13g2_sdfrbpq_1:$domain" $x $y]
+}
+set order {}
+foreach cell $patch_cells {
+  lassign $cell name master connections
+  set tied 0
+  foreach {pin net} $connections { if {[dict exists $input_net [patch_net $net]]} { incr tied } }
+  lappend order [list $tied $cell]
+}
+foreach entry [lsort -integer -decreasing -index 0 $order] {
+  lassign [lindex $entry 1] name master connections
+  lassign [dict get $position $name] x y
+  set spare [take_spare $master $x $y]
+  dict set bound $name $spare
+  lassign [center_of $spare] sx sy
+  puts $report [format "bind %-12s %-18s %-36s %8.1f um from its place" $name $master [$spare getName] \
+    [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+}
+
+# CONNECTIONS
+# New nets take the ECO's name; a register's output net takes the RTL's.
+set touched [dict create]
+proc touch {net} { dict set ::touched [$net getName] $net }
+
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+set patch_nets [dict create]
+proc new_net {name} {
+  if {[dict exists $::patch_nets $name]} { return [dict get $::patch_nets $name] }
+  set net_name "${::eco_name}_[string map {[ _ ] _} $name]"
+  set net [odb::dbNet_create $::block $net_name]
+  if {$net eq "NULL"} { error "eco: net $net_name exists already" }
+  dict set ::patch_nets $name $net
+  return $net
+}
+
+# Registers: the spare flop's output net is renamed after the RTL register,
+# its data comes from the patch and its reset from the named net.
+foreach register $eco_registers {
+  lassign $register name domain d_port reset
+  set flop [dict get $bound $name]
+  if {[$block findNet $name] ne "NULL"} { error "eco: a net $name exists already" }
+  set q [[$flop findITerm Q] getNet]
+  if {$q eq "NULL"} { error "eco: spare [$flop getName] has no output net" }
+  $q rename $name
+  touch $q
+  dict for {port register_name} $input_register {
+    if {$register_name eq $name} { dict set input_net $port $q }
+  }
+  if {$reset ne ""} { attach [$flop findITerm RESET_B] [base_net $reset] }
+  puts $report "register $name on [$flop getName] ($domain)"
+}
+
+# A net's loads keep to the fanout limit. A pin takes the net of the buffer
+# tree with a free load nearest to it. Where every net of the tree is full, a
+# spare buffer takes the nearest net's nearest load and the new pin.
+proc join_load {iterm net} {
+  lassign [center_of [$iterm getInst]] x y
+  set best ""
+  set best_distance 0
+  set nearest ""
+  set nearest_distance 0
+  foreach candidate [buffer_tree $net] {
+    lassign [net_place $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+    if {[load_count $candidate] >= $::fanout_limit} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set moved ""
+    set moved_distance 0
+    foreach load [$nearest getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [center_of [$load getInst]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$moved eq "" || $distance < $moved_distance} {
+        set moved $load
+        set moved_distance $distance
+      }
+    }
+    set buffer [take_spare sg13g2_buf_4 $x $y]
+    set best [new_net "[$nearest getName]_branch_[$buffer getName]"]
+    attach $moved $best
+    attach [$buffer findITerm A] $nearest
+    attach [$buffer findITerm X] $best
+    puts $::report "fanout: buffer [$buffer getName] on [$nearest getName] takes [[$moved getInst] getName]"
+  }
+  attach $iterm $best
+}
+
+proc patch_signal {name} {
+  set name [patch_net $name]
+  if {[dict exists $::input_net $name]} { return [dict get $::input_net $name] }
+  if {[regexp {^1'b([01])$} $name -> value]} { error "eco: constant $name in the patch" }
+  return [new_net $name]
+}
+
+# Outputs first, so that every patch net has its driver when its loads join
+foreach direction {output input} {
+  foreach cell $patch_cells {
+    lassign $cell name master connections
+    set spare [dict get $bound $name]
+    foreach {pin net} $connections {
+      set iterm [$spare findITerm $pin]
+      if {$iterm eq "NULL"} { error "eco: $master has no pin $pin" }
+      if {[$iterm isOutputSignal] != ($direction eq "output")} continue
+      if {$direction eq "output"} {
+        attach $iterm [patch_signal $net]
+      } else {
+        join_load $iterm [patch_signal $net]
+      }
+    }
+  }
+}
+
+# Data pins of the new registers and of the cut base registers
+foreach register $eco_registers {
+  lassign $register name domain d_port reset
+  join_load [[dict get $bound $name] findITerm D] [patch_signal $d_port]
+}
+foreach {register d_port} $eco_cuts {
+  join_load [[flop_of $register] findITerm D] [patch_signal $d_port]
+}
+
+# A patch net must have a driver
+dict for {name net} $patch_nets {
+  if {[driver_of $net] eq ""} { error "eco: patch net $name has no driver" }
+}
+
+foreach spare [dict values $bound] { $spare setDoNotTouch 1 }
+
+# ROUTING
+# The touched nets lose their wires and are routed again on the signal
+# layers. Nets of the base that the router moves aside are routed again too.
+set_route_layers
+global_route -start_incremental
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $build/reports/${eco_name}_congestion.rpt
+detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# A net that breaks the rule gets the free spare diode nearest to its
+# gates, and is routed again.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $build/reports/${eco_name}_antennas_$round.txt]
+  if {$violations == 0} break
+  set stream [open $build/reports/${eco_name}_antennas_$round.txt]
+  set antenna_text [read $stream]
+  close $stream
+  set nets {}
+  foreach {whole name} [regexp -all -inline {Net:\s+(\S+)} $antenna_text] { lappend nets $name }
+  if {[llength $nets] == 0} { error "eco: $violations antenna violations, none read from the report" }
+  global_route -start_incremental
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [center_of [$iterm getInst]] gx gy
+      incr x $gx
+      incr y $gy
+      incr gates
+    }
+    set diode [take_spare sg13g2_antennanp [expr {$x / $gates}] [expr {$y / $gates}]]
+    attach [$diode findITerm A] $net
+    $diode setDoNotTouch 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $report "antenna: diode [$diode getName] on $name"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# REPORT
+puts $report ""
+puts $report [format "%-24s %6s %6s %6s" "spare" before used left]
+dict for {key count} $spares_before {
+  set left [llength [dict get $free_spares $key]]
+  puts $report [format "%-24s %6d %6d %6d" $key $count [expr {$count - $left}] $left]
+}
+puts $report "nets joined or cut: [dict size $touched]"
+close $report
+puts "eco: [dict size $bound] spares bound, [dict size $touched] nets joined or cut"
+
+write_db $build/eco.odb

@@ -1,0 +1,18 @@
+include = ["signoff/sfc.limits.toml", "signoff/sfc_common.toml"]
+name = "sfc-eco1"
+design = "build/sfc_eco1/src/design.json"
+patience = 3
+
+# The patched copy's synthesis is the reference of the equivalence check,
+# which so proves the reconnected spares against the changed RTL.
+[files]
+synth = "build/sfc_eco1/synth/sfc.v"
+odb = "build/sfc_eco1/final/sfc.odb"
+gds = "build/sfc_eco1/final/sfc.gds"
+
+# METAL-ONLY CHANGE
+[frozen]
+start = "build/sfc/final/sfc.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "ECO 1 joins spare cells of the base by routing alone, so only the signal layers and their vias may change"
