@@ -209,21 +209,25 @@ clean:
 # CONTINUOUS INTEGRATION
 # Sign-off of lock, design, bench and mutants runs beside the flow, which goes
 # through placement; the early sign-off and the target checks then read the
-# placed database. The last line counts the steps that passed and failed.
+# placed database. ECO 1's patched copy follows the sign-off, with its lock,
+# design and bench groups. The last line counts the steps that passed and
+# failed.
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-targets
+.PHONY: ci ci-signoff ci-eco1 ci-flow ci-early ci-targets
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	@($(MAKE) --no-print-directory ci-signoff > $(CI_OUT)/signoff.log 2>&1; echo $$? > $(CI_OUT)/signoff.part; mv $(CI_OUT)/signoff.part $(CI_OUT)/signoff.rc) &
+	@($(MAKE) --no-print-directory ci-signoff > $(CI_OUT)/signoff.log 2>&1; echo $$? > $(CI_OUT)/signoff.part; \
+	  $(MAKE) --no-print-directory ci-eco1 > $(CI_OUT)/eco1.log 2>&1; echo $$? > $(CI_OUT)/eco1.rc; \
+	  mv $(CI_OUT)/signoff.part $(CI_OUT)/signoff.rc) &
 	@$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1; echo $$? > $(CI_OUT)/flow.rc
 	@if [ "$$(cat $(CI_OUT)/flow.rc)" = 0 ]; then \
 	  $(MAKE) --no-print-directory ci-early > $(CI_OUT)/early.log 2>&1; echo $$? > $(CI_OUT)/early.rc; \
 	  $(MAKE) --no-print-directory ci-targets > $(CI_OUT)/targets.log 2>&1; echo $$? > $(CI_OUT)/targets.rc; \
 	else echo 1 > $(CI_OUT)/early.rc; echo 1 > $(CI_OUT)/targets.rc; fi
 	@while [ ! -f $(CI_OUT)/signoff.rc ]; do sleep 10; done
-	@passed=0; failed=0; for step in signoff flow early targets; do \
+	@passed=0; failed=0; for step in signoff eco1 flow early targets; do \
 	  echo "==== $$step"; tail -25 $(CI_OUT)/$$step.log; \
 	  if [ "$$(cat $(CI_OUT)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); echo "CI $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "CI $$step: FAIL"; fi; \
@@ -231,6 +235,11 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sfc.toml --only $(CI_CHECKS) --out build/signoff/ci -j 6
+
+# ECO 1's patches must apply, and its patched sources and bench pass.
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/sfc_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j 6
 
 ci-flow:
 	$(MAKE) --no-print-directory place FLOW_THREADS=8
@@ -283,11 +292,21 @@ ir: $(BUILD)/place.odb
 # failure too, and the exit status tells whether any failed.
 SIGNOFF_OUT := build/signoff/sfc
 
-.PHONY: signoff signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
-.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window
-signoff: views
-	$(MAKE) --no-print-directory -k signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline \
-	  check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window maps
+.PHONY: signoff signoff-run eco1-signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
+.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin
+# The base and ECO 1 are signed off side by side. ECO 1's own checks read its
+# folder, the base's scan chains (which the ECO keeps) and its own sign-off.
+OWN_CHECKS := check-scan-shift check-reset-x check-em check-topmetal2 check-outline check-abstract \
+  check-timing-model check-netlist-gds check-mbist-fault check-pin-margin
+ECO1_SIGNOFF_OUT := build/signoff/sfc_eco1
+
+signoff: views eco1-views
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-power-window maps || status=1; \
+	$(MAKE) --no-print-directory -k BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_BUILD=$(BUILD) \
+	  $(OWN_CHECKS) maps || status=1; \
+	exit $$status
 
 # A recording run passes SIGNOFF_FLAGS=--record, which writes the main
 # figures to runs/signoff.csv for later runs to be held to. A release run
@@ -296,10 +315,16 @@ signoff: views
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/sfc.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfc.toml -j 7 $(SIGNOFF_FLAGS)
+
+eco1-signoff-run:
+	signoff run signoff/sfc_eco1.toml -j 7 $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
+
+# The scan netlist and chains of the layout; an ECO keeps the base's.
+SCAN_BUILD = $(BUILD)
 
 check-scan-shift:
-	$(PYTHON) checks/scan_shift.py $(BUILD)/final/sfc.v $(BUILD)/scan_chains.txt
+	$(PYTHON) checks/scan_shift.py $(BUILD)/final/sfc.v $(SCAN_BUILD)/scan_chains.txt
 
 check-reset-x:
 	$(PYTHON) checks/reset_x.py $(BUILD)/synth/sfc.v $(BUILD)/final/sfc.v
@@ -311,7 +336,7 @@ check-topmetal2:
 	$(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/final/sfc.gds
 
 check-outline:
-	DB=$(BUILD)/final/sfc.odb $(OPENROAD) flow/check_targets.tcl
+	BUILD=$(SCAN_BUILD) DB=$(BUILD)/final/sfc.odb $(OPENROAD) flow/check_targets.tcl
 
 check-abstract:
 	$(PYTHON) checks/abstract_lef.py $(BUILD)/final/sfc.lef $(BUILD)/final/sfc.def $(BUILD)/final/sfc.v
@@ -327,6 +352,16 @@ check-mbist-fault:
 
 check-power-window:
 	$(PYTHON) checks/power_window.py
+
+# Load and slew of every pin against 90% of its own limit at the slow corner.
+# The flow's final SPEF is nominal, so the check reads the sign-off's slow
+# extraction of the same layout, and runs after signoff-run.
+PIN_MARGIN_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+check-pin-margin:
+	@mkdir -p $(BUILD)/checks
+	DB=$(BUILD)/final/sfc.odb SPEF=$(PIN_MARGIN_SPEF) SDC=func OUT=$(BUILD)/checks/pin_margin.txt \
+	  $(OPENROAD) checks/pin_margin.tcl
 
 # A bad input's log must hold every line that its generator printed.
 define expect_all
@@ -365,6 +400,10 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/shift_power_window.py signoff/sfc.toml $(BUILD)/checks/shifted_window.toml > $(BUILD)/checks/shifted_window.txt
 	! $(PYTHON) checks/power_window.py $(BUILD)/checks/shifted_window.toml --work $(BUILD)/checks/power_window_bad > $(BUILD)/checks/shifted_window.log
 	$(call expect_all,shifted_window)
+	$(PYTHON) tests/cases/checks/pin_overload.py $(BUILD)/final/sfc.odb $(PIN_MARGIN_SPEF) $(BUILD)/checks/pin_overload > $(BUILD)/checks/pin_overload.txt
+	! DB=$(BUILD)/final/sfc.odb SPEF=$(BUILD)/checks/pin_overload/slow.spef OUT=$(BUILD)/checks/pin_overload/pin_margin.txt \
+	  $(OPENROAD) checks/pin_margin.tcl > $(BUILD)/checks/pin_overload.log
+	grep "^FAIL" $(BUILD)/checks/pin_overload.log | grep -qF -f $(BUILD)/checks/pin_overload.txt
 
 # CORRELATION
 # The ECO stage's endpoint slacks from its last extraction beside sign-off's.

@@ -50,7 +50,7 @@ foreach statement $statements {
       lappend connections $pin $net
     }
     lappend patch_cells [list $name $master $connections]
-  } elseif {$statement ne "" && ![regexp {^(module|endmodule|wire)\b} $statement]} {
+  } elseif {$statement ne "" && ![regexp {^(module|endmodule|wire)\y} $statement]} {
     error "eco: cannot read '$statement' in $patch_netlist"
   }
 }
@@ -147,8 +147,20 @@ proc driver_of {net} {
   return ""
 }
 
-proc flop_of {name} {
+# Flattened names of bus bits keep their brackets escaped in the database
+proc db_name {name} {
+  if {[string first . $name] < 0} { return $name }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
   set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [db_name $name]] }
+  return $net
+}
+
+proc flop_of {name} {
+  set net [find_net $name]
   if {$net eq "NULL"} { error "eco: no net $name in the base" }
   set driver [driver_of $net]
   if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} { error "eco: $name is not driven by a flop" }
@@ -171,9 +183,9 @@ proc base_net {reference} {
     set loads {}
     foreach iterm [[$bterm getNet] getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
     if {[llength $loads] != 1} { error "eco: port $reference has [llength $loads] loads, not its port buffer alone" }
-    return [[[lindex $loads 0] getInst] findITerm X] getNet]
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  set net [$::block findNet $reference]
+  set net [find_net $reference]
   if {$net eq "NULL"} { error "eco: no net $reference in the base" }
   return $net
 }
@@ -312,13 +324,21 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
 set touched [dict create]
 proc touch {net} { dict set ::touched [$net getName] $net }
 
+# The spares' tie nets are dont_touch, which also bars their pins from
+# being moved, so the flag is lifted for the move alone.
 proc attach {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   touch $net
 }
 
@@ -337,10 +357,10 @@ proc new_net {name} {
 foreach register $eco_registers {
   lassign $register name domain d_port reset
   set flop [dict get $bound $name]
-  if {[$block findNet $name] ne "NULL"} { error "eco: a net $name exists already" }
+  if {[find_net $name] ne "NULL"} { error "eco: a net $name exists already" }
   set q [[$flop findITerm Q] getNet]
   if {$q eq "NULL"} { error "eco: spare [$flop getName] has no output net" }
-  $q rename $name
+  $q rename [db_name $name]
   touch $q
   dict for {port register_name} $input_register {
     if {$register_name eq $name} { dict set input_net $port $q }
