@@ -16,3 +16,12 @@ start = "build/sfc/final/sfc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 reason = "ECO 1 joins spare cells of the base by routing alone, so only the signal layers and their vias may change"
+
+# HYSTERESIS BENCH
+# A bench top of its own in the patched copy, since the main bench already
+# has its twelve runs (eco/README.rst, ECO 1).
+[[extra_bench]]
+top = "sfc_hysteresis_tb"
+files = ["build/sfc_eco1/src/tb/sfc_hysteresis_tb.sv"]
+inc = ["build/sfc_eco1/src/tb"]
+plusargs = ["+test=bands", "+test=resets", "+test=registers"]
