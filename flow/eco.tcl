@@ -95,7 +95,35 @@ proc endpoint_slacks {file} {
 proc electrical_misses {} {
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {$misses == 0 && ([sta::max_slew_check_slack] < 0 || [sta::max_capacitance_check_slack] < 0)} { set misses 1 }
-  return $misses
+  return [expr {$misses + [llength [margin_pins]]}]
+}
+
+# PIN MARGIN
+# No pin may end above 90% of its own load or slew limit (the specification's
+# section Size and checks/pin_margin.tcl). The limits run from 0.3 to 4.8 pF,
+# so a margin on the violator list alone leaves such pins: run 32 ended with
+# the PLANE capture flops at 299.8 fF of 300 fF after repair_design with a
+# margin of 20%. The stage reads every pin's ratio from the full reports and
+# aims at 88%, which leaves room for the difference from sign-off's
+# extraction.
+set pin_margin 0.88
+proc margin_pins {} {
+  set pins {}
+  foreach check {capacitance slew} {
+    sta::redirect_string_begin
+    report_check_types -max_$check -max_count 1000000 -no_line_splits -digits 6
+    set text [sta::redirect_string_end]
+    set table 0
+    foreach line [split $text \n] {
+      if {!$table} {
+        if {[string match "----*" $line]} { set table 1 }
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} $line -> pin limit value slack]} continue
+      if {$limit > 0 && $value / $limit > $::pin_margin} { lappend pins $pin }
+    }
+  }
+  return [lsort -unique $pins]
 }
 
 proc worst_slack {delay corner} {
@@ -251,6 +279,7 @@ proc buffer_antenna_gates {report_file} {
 proc drive_long_wires {} {
   set strong sg13g2_buf_8
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  foreach name [margin_pins] { append report "\n$name 0 0 0 (VIOLATED)" }
 
   # A worst pin that the violator list leaves out (electrical_misses)
   if {[sta::max_capacitance_check_slack] < 0 && [sta::max_capacitance_violation_count] == 0} {
