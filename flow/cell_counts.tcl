@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 # NAMES OF INSERTED CELLS
 # Each step names its cells, in the order in which they are tried
 set kinds {
+  {spare_*_tie*         "spare cells, their tie cells"}
+  {spare_*              "spare cells"}
   {ANTENNA_*            diodes}
   {tie_*                "tie cells"}
   {scan_lockup_*        "scan lockup latches"}
