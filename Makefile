@@ -141,7 +141,7 @@ ECO1 := build/sfc_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-views-commit
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1)/synth/sfc.v
 eco1: $(ECO1)/eco.odb
@@ -191,6 +191,10 @@ $(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
 
 eco1-views: $(ECO1)/final/sfc.gds
 	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb views
+
+eco1-views-commit: eco1-views
+	@mkdir -p views/eco1
+	cp $(addprefix $(ECO1)/final/,$(COMMITTED_VIEWS)) views/eco1/
 endif
 
 # VERIFICATION

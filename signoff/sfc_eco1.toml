@@ -25,3 +25,18 @@ top = "sfc_hysteresis_tb"
 files = ["build/sfc_eco1/src/tb/sfc_hysteresis_tb.sv"]
 inc = ["build/sfc_eco1/src/tb"]
 plusargs = ["+test=bands", "+test=resets", "+test=registers"]
+
+# HAND-OFF VIEWS
+# ECO 1's abstract, timing models and constraints, committed with make
+# eco1-views-commit.
+[[rebuilt]]
+committed = "views/eco1/sfc.lef"
+built = "build/sfc_eco1/final/sfc.lef"
+
+[[rebuilt]]
+committed = "views/eco1/sfc_*.lib"
+built = "build/sfc_eco1/final/sfc_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/sfc_eco1/final/*.sdc"
