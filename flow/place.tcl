@@ -148,8 +148,6 @@ source flow/spares.tcl
 
 # SCAN CHAINS
 source flow/stitch.tcl
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-puts "check_setup: unconstrained endpoints checked"
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, after stitching since
@@ -206,6 +204,10 @@ share_ties [lindex $tie_low 0] [lindex $tie_low 1] 8
 # (ODB-0370), and no repair has a reason to change a flop that drives only a
 # scan input.
 tie_spares
+
+# The spare flops' data pins count as endpoints until they are tied
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+puts "check_setup: unconstrained endpoints checked"
 write_db $build/global.odb
 
 # REPAIR AND LEGALIZE
