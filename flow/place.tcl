@@ -148,6 +148,8 @@ source flow/spares.tcl
 
 # SCAN CHAINS
 source flow/stitch.tcl
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+puts "check_setup: unconstrained endpoints checked"
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, after stitching since
@@ -159,7 +161,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # TIE CELLS
 # Every flop has a reset pin, so each resetless or synchronously reset flop
-# holds RESET_B with a tie cell. Synthesis leaves one tie of each kind, and
+# holds RESET_B with a tie cell. The spare cells keep their own ties. Synthesis leaves one tie of each kind, and
 # here the loads are cut into groups of eight neighbours along the rows, the
 # kit's fanout limit, each with its own tie. repair_tie_fanout would give every
 # pin its own tie, some 10,000 cells.
@@ -168,7 +170,7 @@ proc share_ties {master_name port fanout} {
   set master [[ord::get_db] findMaster $master_name]
   set loads {}
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $master} continue
+    if {[$inst getMaster] ne $master || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm $port] getNet]
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
@@ -199,15 +201,6 @@ proc share_ties {master_name port fanout} {
 share_ties [lindex $tie_high 0] [lindex $tie_high 1] 8
 share_ties [lindex $tie_low 0] [lindex $tie_low 1] 8
 
-# Spare logic is kept out of sizing, buffering and removal from here on. The
-# flops stay free, since a dont_touch flop stops the clock tree builder
-# (ODB-0370), and no repair has a reason to change a flop that drives only a
-# scan input.
-tie_spares
-
-# The spare flops' data pins count as endpoints until they are tied
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-puts "check_setup: unconstrained endpoints checked"
 write_db $build/global.odb
 
 # REPAIR AND LEGALIZE

@@ -212,11 +212,14 @@ if {$short} { error "spares: too few spare cells within reach" }
 puts "spares: [llength $group_points] groups, [llength $spare_cells] cells"
 
 # TIES
-# Called by the placement stage after it has shared out the design's tie
-# cells. Each group ties its inputs to tie cells of its own beside it, eight
-# pins to a cell, and the ties and their nets are kept out of repair with the
-# spare logic: tied into the design's shared ties, a spare input stopped the
-# wire repair of a tie net that it could not buffer (RSZ-3006).
+# Each group ties its inputs to tie cells of its own beside it, eight pins to
+# a cell, and the ties and their nets are kept out of repair with the spare
+# logic: tied into the design's shared ties, a spare input stopped the wire
+# repair of a tie net that it could not buffer (RSZ-3006). The spare logic is
+# kept out of sizing, buffering and removal from here on. The flops stay
+# free, since a dont_touch flop stops the clock tree builder and the scan
+# stitching (ODB-0370), and no repair has a reason to change a flop that
+# drives only a scan input.
 proc tie_spares {} {
   global spare_cells spare_groups flop_master diode_master tie_low tie_high
   set block [ord::get_db_block]
@@ -263,3 +266,4 @@ proc tie_spares {} {
   set spare_cells [concat $spare_cells $ties]
   puts "spares: [llength $ties] tie cells"
 }
+tie_spares
