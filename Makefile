@@ -141,7 +141,7 @@ ECO1 := build/sfc_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-views-commit
+.PHONY: eco1-src eco1-synth eco1 eco1-timing eco1-final eco1-views eco1-views-commit
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1)/synth/sfc.v
 eco1: $(ECO1)/eco.odb
@@ -188,6 +188,12 @@ $(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
 ifneq ($(BUILD),$(ECO1))
 $(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
 	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb $(ECO1)/final/sfc.gds
+
+# The base's timing targets on ECO 1's extracted layout
+eco1-timing: $(ECO1)/eco.odb
+	BUILD=$(ECO1) CUTS=eco/eco1/cuts.tcl ECO_NAME=eco1 $(OPENROAD) eco/eco_timing.tcl > $(ECO1)/logs/timing.log 2>&1 \
+	  || (tail -30 $(ECO1)/logs/timing.log; exit 1)
+	cat $(ECO1)/reports/eco1_timing.txt
 
 eco1-views: $(ECO1)/final/sfc.gds
 	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb views
@@ -310,6 +316,7 @@ signoff: views eco1-views
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-power-window maps || status=1; \
 	$(MAKE) --no-print-directory -k BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_BUILD=$(BUILD) \
 	  $(OWN_CHECKS) maps || status=1; \
+	$(MAKE) --no-print-directory eco1-timing || status=1; \
 	exit $$status
 
 # A recording run passes SIGNOFF_FLAGS=--record, which writes the main

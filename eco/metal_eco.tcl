@@ -320,6 +320,12 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
 }
 
 # CONNECTIONS
+# The incremental global route starts ahead of the first edit, so that it
+# sees every net that the edits change. Started after them, it left the
+# changed nets without guides (DRT-0222 on the trial of run 35's layout).
+set_route_layers
+global_route -start_incremental
+
 # New nets take the ECO's name; a register's output net takes the RTL's.
 set touched [dict create]
 proc touch {net} { dict set ::touched [$net getName] $net }
@@ -457,8 +463,6 @@ foreach spare [dict values $bound] { $spare setDoNotTouch 1 }
 # ROUTING
 # The touched nets lose their wires and are routed again on the signal
 # layers. Nets of the base that the router moves aside are routed again too.
-set_route_layers
-global_route -start_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -466,38 +470,46 @@ global_route -end_incremental -congestion_report_file $build/reports/${eco_name}
 detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
-# A net that breaks the rule gets the free spare diode nearest to its
-# gates, and is routed again.
+# A net that breaks the rule gets the free spare diode nearest to its first
+# gate in violation, and is routed again. A diode far from the gate would
+# join the net on a higher layer and protect nothing, so one more than
+# 100 um away stops the stage.
+set diode_reach [expr {100 * $dbu}]
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $build/reports/${eco_name}_antennas_$round.txt]
   if {$violations == 0} break
   set stream [open $build/reports/${eco_name}_antennas_$round.txt]
-  set antenna_text [read $stream]
-  close $stream
-  set nets {}
-  foreach {whole name} [regexp -all -inline {Net:\s+(\S+)} $antenna_text] { lappend nets $name }
-  if {[llength $nets] == 0} { error "eco: $violations antenna violations, none read from the report" }
-  global_route -start_incremental
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    set x 0
-    set y 0
-    set gates 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [center_of [$iterm getInst]] gx gy
-      incr x $gx
-      incr y $gy
-      incr gates
+  set gates [dict create]
+  set net_name ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+    if {$net_name ne "" && ![dict exists $gates $net_name] && [regexp {^\s+Pin:\s+(\S+)/[^/\s]+\s} $line -> inst_name]} {
+      dict set gates $net_name $inst_name
     }
-    set diode [take_spare sg13g2_antennanp [expr {$x / $gates}] [expr {$y / $gates}]]
+  }
+  close $stream
+  if {[dict size $gates] == 0} { error "eco: $violations antenna violations, none read from the report" }
+  global_route -start_incremental
+  dict for {name inst_name} $gates {
+    set net [$block findNet $name]
+    set gate [$block findInst $inst_name]
+    if {$net eq "NULL" || $gate eq "NULL"} { error "eco: antenna net $name or gate $inst_name not found" }
+    lassign [center_of $gate] x y
+    set diode [take_spare sg13g2_antennanp $x $y]
+    lassign [center_of $diode] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $diode_reach} {
+      error "eco: the nearest free spare diode to $inst_name on $name is [$diode getName], over 100 um away"
+    }
     attach [$diode findITerm A] $net
     $diode setDoNotTouch 1
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts $report "antenna: diode [$diode getName] on $name"
+    puts $report "antenna: diode [$diode getName] beside $inst_name on $name"
   }
   global_route -end_incremental
   detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {$violations > 0 && [check_antennas -report_file $build/reports/${eco_name}_antennas.txt] > 0} {
+  error "eco: antenna violations left after three rounds"
 }
 
 # REPORT
