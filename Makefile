@@ -302,7 +302,7 @@ ir: $(BUILD)/place.odb
 # failure too, and the exit status tells whether any failed.
 SIGNOFF_OUT := build/signoff/sfc
 
-.PHONY: signoff signoff-run eco1-signoff-run check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
+.PHONY: signoff signoff-run eco1-signoff-run own-checks eco1-own-checks check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
 .PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin
 # The base and ECO 1 are signed off side by side. ECO 1's own checks read its
 # folder, the base's scan chains (which the ECO keeps) and its own sign-off.
@@ -313,7 +313,14 @@ ECO1_SIGNOFF_OUT := build/signoff/sfc_eco1
 signoff: views eco1-views
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-run eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-power-window maps || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 own-checks eco1-own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-power-window maps
+
+eco1-own-checks:
+	status=0; \
 	$(MAKE) --no-print-directory -k BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_BUILD=$(BUILD) \
 	  $(OWN_CHECKS) maps || status=1; \
 	$(MAKE) --no-print-directory eco1-timing || status=1; \
