@@ -351,7 +351,7 @@ proc attach {iterm net} {
 set patch_nets [dict create]
 proc new_net {name} {
   if {[dict exists $::patch_nets $name]} { return [dict get $::patch_nets $name] }
-  set net_name "${::eco_name}_[string map {[ _ ] _} $name]"
+  set net_name "${::eco_name}_[regsub -all {[^A-Za-z0-9_]} $name _]"
   set net [odb::dbNet_create $::block $net_name]
   if {$net eq "NULL"} { error "eco: net $net_name exists already" }
   dict set ::patch_nets $name $net
