@@ -141,6 +141,9 @@ ECO1 := build/sfc_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 
+# The rules below stand only outside the calls that make ECO 1's views with
+# the base's rules in its folder.
+ifneq ($(BUILD),$(ECO1))
 .PHONY: eco1-src eco1-synth eco1 eco1-timing eco1-final eco1-views eco1-views-commit
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1)/synth/sfc.v
@@ -184,8 +187,7 @@ $(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
 
 # ECO 1's hand-off views, made by the base's rules in its own folder. The
 # database is taken as it is, so make does not look for the base's stages
-# there, and the rules below stand only outside that call.
-ifneq ($(BUILD),$(ECO1))
+# there.
 $(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
 	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb $(ECO1)/final/sfc.gds
 
