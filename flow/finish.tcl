@@ -5,7 +5,20 @@ file mkdir $final
 
 read_views slow
 read_db $build/eco.odb
+
+# Supply pins of every cell, those added after the grid included. The spare
+# cells are dont_touch, which global_connect passes over, so the flag is
+# lifted for it: run 35 left the 3,132 supply pins of the spare logic on no
+# net.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
 
 # DATABASE, LAYOUT AND NETLIST
 # The DEF is written before extraction, which drops the router's patches.
