@@ -212,10 +212,16 @@ proc buffer_tree {net} {
   return $nets
 }
 
-# PLACES
-# Each patch cell is bound where its pins pull it: the drivers of its base
-# nets and, after a few passes, the other patch cells. Cells are then bound
-# in order, the most tied to the base first, each to the nearest free spare.
+# PLACES AND BINDING
+# A chain of drive-1 spares is only as fast as its wires: bound where all of
+# its pins pulled it, ECO 1's band logic alternated between the budget
+# controller's and the registers' groups, 100 to 300 um apart, and read
+# -8.2 ns of setup at slow (trial on run 35's layout). Cells are therefore
+# bound in the order of their logic depth, each to the free spare of its type
+# nearest to the drivers of its inputs, so that a path grows from its sources
+# through the nearest groups. A new register goes beside the base registers
+# of the same name, or beside the drivers of its logic's inputs.
+# Patch inputs: a base net, or a new register by its name
 set register_names {}
 foreach register $eco_registers { lappend register_names [lindex $register 0] }
 set input_net [dict create]
@@ -243,80 +249,104 @@ proc net_place {net} {
   error "eco: net [$net getName] has neither driver nor port"
 }
 
-set anchor_x 0
-set anchor_y 0
-dict for {port net} $input_net {
-  lassign [net_place $net] x y
-  incr anchor_x $x
-  incr anchor_y $y
+proc mean_place {places} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
-set anchor_x [expr {$anchor_x / [dict size $input_net]}]
-set anchor_y [expr {$anchor_y / [dict size $input_net]}]
 
-set position [dict create]
-foreach cell $patch_cells { dict set position [lindex $cell 0] [list $anchor_x $anchor_y] }
-foreach register $eco_registers { dict set position [lindex $register 0] [list $anchor_x $anchor_y] }
+set base_places {}
+dict for {port net} $input_net { lappend base_places [net_place $net] }
+set anchor [mean_place $base_places]
 
-# Members of each patch net: cells and registers by name. A net from the
-# base pulls its members to its driver with four times the weight.
-set members [dict create]
-foreach cell $patch_cells {
-  lassign $cell name master connections
-  foreach {pin net} $connections { dict lappend members [patch_net $net] $name }
-}
+# Registers first, beside their namesakes in the base
+set bound [dict create]
+set place_of [dict create]
 foreach register $eco_registers {
   lassign $register name domain d_port reset
-  dict lappend members [patch_net $d_port] $name
+  regsub {\[\d+\]$} $name {} stem
+  set peers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+    set peer [string map {\\ {}} [[$q getNet] getName]]
+    if {[regsub {\[\d+\]$} $peer {} peer] && $peer eq $stem} { lappend peers [center_of $inst] }
+  }
+  set target [expr {[llength $peers] ? [mean_place $peers] : $anchor}]
+  set spare [take_spare "sg13g2_sdfrbpq_1:$domain" {*}$target]
+  dict set bound $name $spare
+  dict set place_of $name [center_of $spare]
 }
-dict for {port name} $input_register { dict lappend members $port $name }
 
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach name [dict keys $position] {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    dict for {net names} $members {
-      if {[lsearch -exact $names $name] < 0} continue
-      if {[dict exists $input_net $net]} {
-        lassign [net_place [dict get $input_net $net]] x y
-        incr sum_x [expr {4 * $x}]
-        incr sum_y [expr {4 * $y}]
-        incr count 4
-      }
-      foreach other $names {
-        if {$other eq $name} continue
-        lassign [dict get $position $other] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-    }
-    if {$count > 0} { dict set position $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+# Where each patch net comes from: a base net's driver, a register, or a
+# patch cell once it is bound
+proc source_place {net} {
+  set net [patch_net $net]
+  if {[dict exists $::input_net $net]} { return [net_place [dict get $::input_net $net]] }
+  if {[dict exists $::input_register $net]} { return [dict get $::place_of [dict get $::input_register $net]] }
+  if {[dict exists $::driver_cell $net] && [dict exists $::place_of [dict get $::driver_cell $net]]} {
+    return [dict get $::place_of [dict get $::driver_cell $net]]
+  }
+  return ""
+}
+
+# Output pins by name, to find each net's driving cell
+set output_pins {X Y Q}
+set driver_cell [dict create]
+foreach cell $patch_cells {
+  lassign $cell name master connections
+  foreach {pin net} $connections {
+    if {$pin in $output_pins} { dict set driver_cell [patch_net $net] $name }
   }
 }
 
-# BINDING
-set bound [dict create]
-foreach register $eco_registers {
-  lassign $register name domain d_port reset
-  lassign [dict get $position $name] x y
-  dict set bound $name [take_spare "sg13g2_sdfrbpq_1:$domain" $x $y]
+# Logic depth from the cut inputs
+set depth [dict create]
+set pending $patch_cells
+while {[llength $pending] > 0} {
+  set next {}
+  foreach cell $pending {
+    lassign $cell name master connections
+    set level 0
+    set ready 1
+    foreach {pin net} $connections {
+      if {$pin in $output_pins} continue
+      set net [patch_net $net]
+      if {[dict exists $driver_cell $net]} {
+        set from [dict get $driver_cell $net]
+        if {![dict exists $depth $from]} { set ready 0; break }
+        set level [expr {max($level, [dict get $depth $from] + 1)}]
+      }
+    }
+    if {$ready} { dict set depth $name $level } else { lappend next $cell }
+  }
+  if {[llength $next] == [llength $pending]} { error "eco: the patch netlist has a loop" }
+  set pending $next
 }
+
 set order {}
-foreach cell $patch_cells {
-  lassign $cell name master connections
-  set tied 0
-  foreach {pin net} $connections { if {[dict exists $input_net [patch_net $net]]} { incr tied } }
-  lappend order [list $tied $cell]
-}
-foreach entry [lsort -integer -decreasing -index 0 $order] {
+foreach cell $patch_cells { lappend order [list [dict get $depth [lindex $cell 0]] $cell] }
+foreach entry [lsort -integer -index 0 $order] {
   lassign [lindex $entry 1] name master connections
-  lassign [dict get $position $name] x y
+  set places {}
+  foreach {pin net} $connections {
+    if {$pin in $output_pins} continue
+    set place [source_place $net]
+    if {$place ne ""} { lappend places $place }
+  }
+  set target [expr {[llength $places] ? [mean_place $places] : $anchor}]
+  lassign $target x y
   set spare [take_spare $master $x $y]
   dict set bound $name $spare
+  dict set place_of $name [center_of $spare]
   lassign [center_of $spare] sx sy
-  puts $report [format "bind %-12s %-18s %-36s %8.1f um from its place" $name $master [$spare getName] \
-    [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
+  puts $report [format "bind %-12s %-18s %-36s depth %2d, %6.1f um from its inputs" $name $master [$spare getName] \
+    [lindex $entry 0] [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]]
 }
 
 # CONNECTIONS
