@@ -613,3 +613,18 @@ are kept with the runs.
        1.2.
      - The sign-off's power check on the base, in the specification's
        section Power.
+   * - R7-10 Spare groups too far apart for ECO 1's band logic
+     - The band logic is 15 drive-1 gates deep from ``apl`` to the band
+       register. With the budget controller's groups spread over the box of
+       its flip-flops, 90 um and more apart, each gate drove 40 to 120 fF of
+       wire, and the path read -8.2 ns of setup at slow routed (run 35's
+       ECO 1 trial) and -5.4 ns on placement estimates with binding by logic
+       depth. The reach of 250 um counted the spares but not their spacing.
+     - serious
+     - The budget controller's and the registers' groups are packed on a
+       lattice of 30 um pitch round the middle of each unit's flip-flops, and
+       the ECO binds cells in order of logic depth beside the drivers of
+       their inputs. On the packed placement the path reads +0.43 ns with
+       ideal clocks on placement estimates.
+     - ECO 1's timing (``make eco1-timing``) and the sign-off's setup at
+       slow on the ECO 1 layout of a base built with the packed groups.

@@ -442,10 +442,17 @@ The placement stage adds the groups after global placement, before the scan
 chains are stitched (``flow/spares.tcl``). There are 54 groups, 1,242 cells.
 The script finds the standard-cell area by query (the rows minus the macros
 and a 20 um halo) and puts 12 groups on an even lattice over it. The other 42
-go to the control logic, found by query as the box that holds the middle 80%
-of each unit's flip-flops in x and in y: 22 in the budget controller, 14 in
-the registers, 3 in the TAP and MBIST controller (the collars left out) and 3
-in the plane writer's control (its data registers left out). Each group's
+go to the control logic, found by query from each unit's flip-flops: 22 in
+the budget controller and 14 in the registers, each set on a square lattice
+of 30 um pitch round the middle of the unit's flip-flops, and 3 in the TAP
+and MBIST controller (the collars left out) and 3 in the plane writer's
+control (its data registers left out), each spread over the box that holds
+the middle 80% of the unit's flip-flops in x and in y. The budget controller
+and the registers are packed because an ECO's logic there is deep: ECO 1's
+band logic is 15 drive-1 gates from ``apl`` to the band register, which with
+the groups 90 um and more apart missed setup at slow by 5 to 8 ns in wire
+alone, and with the packed groups reads +0.43 ns on placement estimates
+(trials on run 35's layout and on the packed placement). Each group's
 cells are placed at its point and legalised with the rest of the design, and
 then fixed. From tie sharing on, the spare logic is kept out of sizing,
 buffering and removal (dont_touch). The spare flip-flops stay free of that

@@ -38,12 +38,17 @@ set eco1_needs {
 set reach [expr {250 * $dbu}]
 
 # GROUPS PER AREA
-# unit: flop name pattern, names left out, group count, flop clock
+# unit: flop name pattern, names left out, group count, flop clock, pitch
+# A pitch packs the unit's groups on a square lattice of that pitch (um)
+# round the middle of its flops. Spread over the box of the budget
+# controller's flops, 90 um and more apart, the groups made ECO 1's band
+# logic of 15 drive-1 gates miss setup at slow by 5 to 8 ns in wire alone
+# (trials on run 35's layout). With no pitch the groups spread over the box.
 set spare_units {
-  budget    {u_budget.*}       {}                                                    22 clk_px
-  registers {u_regs.*}         {}                                                    14 hclk
-  test      {u_tap.* u_mbist.*} {*u_collar*}                                         3  clk_px
-  planes    {u_plane_writer.*} {*g_collect* *hold_bank* *write_data* *pw_data* *u_hold_gate*} 3 clk_px
+  budget    {u_budget.*}       {}                                                    22 clk_px 30
+  registers {u_regs.*}         {}                                                    14 hclk   30
+  test      {u_tap.* u_mbist.*} {*u_collar*}                                         3  clk_px 0
+  planes    {u_plane_writer.*} {*g_collect* *hold_bank* *write_data* *pw_data* *u_hold_gate*} 3 clk_px 0
 }
 set grid_groups 12
 set macro_halo [expr {20 * $dbu}]
@@ -137,14 +142,25 @@ foreach clock {clk_px hclk} {
 # GROUPS
 set core [$block getCoreArea]
 set group_points {}
-foreach {unit patterns excluded count clock} $spare_units {
+foreach {unit patterns excluded count clock pitch} $spare_units {
   set box [unit_box $patterns $excluded]
   dict set unit_boxes $unit $box
+  if {$pitch > 0} {
+    lassign $box x0 y0 x1 y1
+    set half [expr {round(ceil(sqrt($count)) * $pitch * $dbu / 2.0)}]
+    set middle_x [expr {($x0 + $x1) / 2}]
+    set middle_y [expr {($y0 + $y1) / 2}]
+    set box [list [expr {$middle_x - $half}] [expr {$middle_y - $half}] [expr {$middle_x + $half}] [expr {$middle_y + $half}]]
+  }
   foreach point [lattice $box $count] { lappend group_points [list $unit $clock $point] }
 }
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 foreach point [lattice $core_box $grid_groups] { lappend group_points [list grid clk_px $point] }
 
+# A group's cells stand in rows of about 20 um, before legalisation
+set group_width [expr {20 * $dbu}]
+set spare_row_height [[lindex [$block getRows] 0] getBBox]
+set spare_row_height [expr {[$spare_row_height yMax] - [$spare_row_height yMin]}]
 set spare_cells {}
 set spare_groups {}
 set group_index 0
@@ -163,6 +179,10 @@ foreach group $group_points {
       set inst [odb::dbInst_create $block $master "${prefix}_${kind}_$index"]
       if {$master_name eq $flop_master} {
         [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+      }
+      if {$cursor - $x > $group_width} {
+        set cursor $x
+        set y [expr {$y + $spare_row_height}]
       }
       $inst setLocation $cursor $y
       $inst setPlacementStatus PLACED
