@@ -11,11 +11,14 @@ odb = "build/sfc_eco1/final/sfc.odb"
 gds = "build/sfc_eco1/final/sfc.gds"
 
 # METAL-ONLY CHANGE
+# The base layers, cells and places are kept, and of the metal the grid's
+# top layers too: only the signal layers Metal1 to Metal5 and their vias may
+# change.
 [frozen]
 start = "build/sfc/final/sfc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "ECO 1 joins spare cells of the base by routing alone, so only the signal layers and their vias may change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 1 joins spare cells of the base by routing on the signal layers alone"
 
 # HYSTERESIS BENCH
 # A bench top of its own in the patched copy, since the main bench already
