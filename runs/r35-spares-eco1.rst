@@ -1,0 +1,155 @@
+Runs 35 and 36: spare cells in the base, first trials of ECO 1
+==============================================================
+
+Release 1.3 puts spare cells into the base layout and makes the APL band
+hysteresis as a metal-only change on it (specification, section Spare cells
+and ECO 1). Runs 35 and 36 are the first builds of the base with spares.
+Run 35 also carried the first trials of the ECO stage, which found four
+faults of the stage and one of the spare plan (design review R7-10).
+
+Builds
+------
+
+Run 35 is ``make views`` in a clean checkout at d642ae4, with the ECO
+stage's pin margin (cc22e56) pulled in before that stage ran. Its spare
+groups were spread over the boxes of the budget controller's and the
+registers' flip-flops, and tied after the design's tie sharing. Run 36 is
+``make views`` in a clean checkout at 7205643, where the spares are tied as
+they are created and the placement stage checks for unconstrained endpoints
+after stitching again (the check after tie sharing had counted 1,302 tied
+macro and spare pins as unconstrained in a CI rehearsal). Its final stage
+ran again at beb6aa9, which connects the supply pins of the dont_touch
+spares (below). The stages up to the grid of both runs are those of the
+same inputs.
+
+Placement and spares
+--------------------
+
+The placement stage added 54 groups, 1,242 spare cells and 378 tie cells of
+their own, and stitched the 54 spare flip-flops into the chains, which came
+out at 1,269 and 1,270 flip-flops (10,154 in all). Within 250 um of the
+budget controller's and the registers' boxes it counted::
+
+    within reach sg13g2_nand2_1    160, ECO 1 needs  48
+    within reach sg13g2_nor2_1     160, ECO 1 needs  34
+    within reach sg13g2_a21oi_1    120, ECO 1 needs  46
+    within reach sg13g2_o21ai_1    120, ECO 1 needs  52
+    within reach sg13g2_inv_1      120, ECO 1 needs  39
+    within reach sg13g2_xnor2_1     40, ECO 1 needs  10
+    within reach sg13g2_xor2_1      40, ECO 1 needs   3
+    within reach sg13g2_buf_4       40, ECO 1 needs  10
+    within reach clk_px             26, ECO 1 needs   7
+    within reach hclk               14, ECO 1 needs   4
+
+The first try tied the spare inputs into the design's shared tie cells, and
+the wire repair stopped on a tie net whose spare load it could not buffer
+(``RSZ-3006``, ``Load pin 'spare_grid_50_nand2_0/A' is dont_touch``). Each
+group now has tie cells of its own beside it, kept out of repair.
+
+The clock tree read -0.02 ns of setup and global routing -0.17 ns with no
+overflow in both runs; detailed routing ended with no violation.
+
+ECO stage and the pin margin
+----------------------------
+
+The ECO stage now counts every pin above 88% of its own load or slew limit
+as a miss and buffers it like a violation, since run 32 ended with the
+PLANE capture flops at 299.8 fF of 300 fF. Its rounds::
+
+    run 35: round 1, setup -0.666 ns at slow, hold -0.098 ns at fast (-0.108 ns at slow), 132 slew and capacitance misses
+    run 35: round 2, setup 0.144 ns at slow, hold 0.051 ns at fast (0.120 ns at slow), 7 slew and capacitance misses
+    run 35: round 3, setup 0.149 ns at slow, hold 0.053 ns at fast (0.117 ns at slow), 1 slew and capacitance misses
+    run 35: round 4, setup 0.188 ns at slow, hold 0.053 ns at fast (0.119 ns at slow), 0 slew and capacitance misses
+    run 36: round 1, setup -0.958 ns at slow, hold -0.124 ns at fast (-0.183 ns at slow), 139 slew and capacitance misses
+    run 36: round 2, setup 0.152 ns at slow, hold 0.052 ns at fast (0.096 ns at slow), 4 slew and capacitance misses
+    run 36: round 3, setup 0.152 ns at slow, hold 0.054 ns at fast (0.102 ns at slow), 5 slew and capacitance misses
+    run 36: round 4, setup 0.151 ns at slow, hold 0.054 ns at fast (0.092 ns at slow), 0 slew and capacitance misses
+
+``checks/pin_margin.tcl`` on run 35's final database with the ECO's last
+slow extraction passed: the worst load 0.859 of its limit
+(``u_table_r.dout[4]``, 257.8 of 300 fF), the worst output slew 0.766 and
+the worst input slew 0.878 (``u_errors.u_sram/A_DIN[59]``). On release
+1.2's layout with the sign-off's extraction the same check fails at 0.999
+and 0.941.
+
+Run 35's final layout holds 44,840 cells: 1,242 spare cells and 378 spare
+tie cells, and 43,220 others against release 1.2's 43,409.
+
+Sign-off of run 35's base
+-------------------------
+
+The sign-off passed lock, design, size, structure, antenna, equivalence,
+crossings, placement, bench, coverage, mutants, power, routing, macros, the
+gate-level bench (24 of 24), DRC, the rtl check and LVS with the spares in
+place and no entry for them. It failed the grid check::
+
+    fail pins: 3132 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_budget_08_nand2_3/VDD, ...
+
+These are the supply pins of the 1,566 dont_touch spare cells (all but the
+flip-flops), which ``global_connect`` passes over. For the same reason the
+drop analysis could not run (``the current of spare_budget_08_nand2_3 ...
+cannot be counted, since their supply pins are on no supply net``). The final stage now lifts
+the flag around its ``global_connect`` (beb6aa9), and run 36's final stage
+ran again with it. ``rebuilt`` fails as expected, since the committed views
+are release 1.2's.
+
+ECO 1 trials on run 35
+----------------------
+
+The first trial, on run 35's routed database, stopped in detailed routing::
+
+    [ERROR DRT-0222] Pin spare_registers_30_tielow_0/L_LO is not visited by any guide
+
+The stage had started the incremental global route after its edits, so the
+global router saw no changed net. It now starts before the first edit. The
+second trial, on the final database, routed and passed its antenna rounds,
+but the final stage could not read its own SPEF::
+
+    [ERROR STA-1670] build/sfc_eco1/final/sfc.spef line 43414, syntax error
+
+A fanout branch net had been named after an escaped bus bit
+(``eco1_u_regs\.phase_index\_4\__branch_...``). New nets now take letters,
+digits and underscores only. The third trial bound 232 logic cells, 11
+registers and 11 fanout buffers, joined two spare diodes (one on a base tie
+net that the router had moved aside), and routed with no violation.
+
+Its sign-off trial with the ECO configuration (no views committed) failed
+``frozen`` on nine layer items and passed the seven kept items (ports, pins,
+pin order, outline, placement, base layers and clock tree)::
+
+    fail layer/Metal1: 1577 changes: _00343_ (Via1_YY new at 1300.32 63.42), ...
+
+The frozen table had listed the signal layers as the ones allowed to change,
+while the sign-off reads ``layers`` as the layers that must not change. It
+now lists the grid's top layers (TopVia1 to TopMetal2), and the frozen check
+alone on the same layout passed 11 of 11 items::
+
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3080
+
+The stage had joined or cut 416 nets; the router moved the others aside.
+The same sign-off trial passed lock, design, size, structure, antenna and
+placement on the ECO 1 layout.
+
+ECO 1's timing on the extracted layout missed setup by far::
+
+    whole block: setup -8.188 ns at slow, hold 0.053 ns at fast and 0.121 ns at slow
+    u_budget.threshold_counted[0]           -3.825     0.459     1.336
+    u_budget.band[1]                        -8.188     0.579     1.741
+    u_regs.ahb_hrdata[24]                    7.561     0.691     2.058
+
+The band path from ``apl`` through the 9-bit sum and the compares is 15
+drive-1 gates, and they were bound alternately to the budget controller's
+and the registers' groups, 100 to 300 um apart, so most gates drove 50 to
+120 fF of wire at 0.6 to 1.6 ns each. Binding by logic depth beside each
+gate's drivers brought the estimate on placement to -5.4 ns, still short,
+because the groups themselves stood 90 um and more apart. Packing the 22
+budget groups and the 14 register groups on a 30 um lattice round the
+middle of each unit's flip-flops (trial placement at the commit after
+beb6aa9) gave, with ideal clocks and placement estimates::
+
+    band[1]               +0.571 ns
+    band[0]               +0.425 ns
+    threshold_counted[2]  +1.852 ns
+
+This is design review R7-10. The base with packed groups has not been built
+yet, so ECO 1 is not signed off.
