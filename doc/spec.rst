@@ -648,29 +648,33 @@ move the count by about half, which is why the specification's ceiling of
 ``flow/cell_counts.tcl``, by the step that added each cell, from the final
 database of run 28, from the routed database of run 29, which holds the
 clock power changes but stopped before its ECO, and from the final
-databases of runs 31 and 32 (run 32 is the recording run of release 1.2).
+databases of runs 31 and 32 (run 32 is the recording run of release 1.2),
+and from the final database of run 35, the first base with spare cells
+(section Spare cells and ECO 1).
 
-====================================================  =======  ==========  ========  ========
-cells                                                  run 28     run 29,    run 31    run 32
+====================================================  =======  ==========  ========  ========  ========
+cells                                                  run 28     run 29,    run 31    run 32    run 35
                                                                    routed
-====================================================  =======  ==========  ========  ========
-synthesis, scan flops included                         24,781      25,513    25,646    25,646
-tie cells, eight flops' reset pins to one               1,326       1,326     1,326     1,326
-clock tree buffers                                      4,098       4,870     4,808     5,593
-clock gate clones                                         285         635       659     1,034
-macro clock buffers                                        94          92        83        83
-hold cells                                              1,394       1,942     2,453     1,766
-repair buffers at placement, scan enable                1,870       1,933     1,931     2,004
-repair buffers at placement, resets                        28          26        30        30
-repair buffers at placement, other nets                 4,250       4,639     4,831     4,875
-repair buffers after placement                             96         118       124       135
-timing repair                                              99         183       128       131
-port buffers                                              242         254       237       237
-ECO buffers on long routed wires and antenna gates         26           0        36        43
-antenna diodes                                            310         347       418       503
-scan lockup latches                                         3           3         3         3
-total                                                  38,902      41,881    42,713    43,409
-====================================================  =======  ==========  ========  ========
+====================================================  =======  ==========  ========  ========  ========
+synthesis, scan flops included                         24,781      25,513    25,646    25,646    25,657
+tie cells, eight flops' reset pins to one               1,326       1,326     1,326     1,326     1,326
+clock tree buffers                                      4,098       4,870     4,808     5,593     5,578
+clock gate clones                                         285         635       659     1,034     1,004
+macro clock buffers                                        94          92        83        83        77
+hold cells                                              1,394       1,942     2,453     1,766     1,642
+repair buffers at placement, scan enable                1,870       1,933     1,931     2,004     2,018
+repair buffers at placement, resets                        28          26        30        30        29
+repair buffers at placement, other nets                 4,250       4,639     4,831     4,875     4,806
+repair buffers after placement                             96         118       124       135       133
+timing repair                                              99         183       128       131        97
+port buffers                                              242         254       237       237       245
+ECO buffers on long routed wires and antenna gates         26           0        36        43        84
+antenna diodes                                            310         347       418       503       521
+scan lockup latches                                         3           3         3         3         3
+spare cells                                              -           -         -         -     1,242
+spare cells' own tie cells                               -           -         -         -       378
+total                                                  38,902      41,881    42,713    43,409    44,840
+====================================================  =======  ==========  ========  ========  ========
 
 The plan's estimate left out three things. The kit's fanout limit of 8
 binds the scan enable, which reaches every one of the 10,100 flops, so its
