@@ -388,23 +388,6 @@ proc new_net {name} {
   return $net
 }
 
-# Registers: the spare flop's output net is renamed after the RTL register,
-# its data comes from the patch and its reset from the named net.
-foreach register $eco_registers {
-  lassign $register name domain d_port reset
-  set flop [dict get $bound $name]
-  if {[find_net $name] ne "NULL"} { error "eco: a net $name exists already" }
-  set q [[$flop findITerm Q] getNet]
-  if {$q eq "NULL"} { error "eco: spare [$flop getName] has no output net" }
-  $q rename [db_name $name]
-  touch $q
-  dict for {port register_name} $input_register {
-    if {$register_name eq $name} { dict set input_net $port $q }
-  }
-  if {$reset ne ""} { attach [$flop findITerm RESET_B] [base_net $reset] }
-  puts $report "register $name on [$flop getName] ($domain)"
-}
-
 # A net's loads keep to the fanout limit. A pin takes the net of the buffer
 # tree with a free load nearest to it. Where every net of the tree is full, a
 # spare buffer takes the nearest net's nearest load and the new pin.
@@ -447,6 +430,25 @@ proc join_load {iterm net} {
     puts $::report "fanout: buffer [$buffer getName] on [$nearest getName] takes [[$moved getInst] getName]"
   }
   attach $iterm $best
+}
+
+# Registers: the spare flop's output net is renamed after the RTL register,
+# its data comes from the patch and its reset from the named net, within the
+# fanout limit like every other load (run 35's trial put a fourth load too
+# many on u_regs.settings_reset_n, 12 against 8).
+foreach register $eco_registers {
+  lassign $register name domain d_port reset
+  set flop [dict get $bound $name]
+  if {[find_net $name] ne "NULL"} { error "eco: a net $name exists already" }
+  set q [[$flop findITerm Q] getNet]
+  if {$q eq "NULL"} { error "eco: spare [$flop getName] has no output net" }
+  $q rename [db_name $name]
+  touch $q
+  dict for {port register_name} $input_register {
+    if {$register_name eq $name} { dict set input_net $port $q }
+  }
+  if {$reset ne ""} { join_load [$flop findITerm RESET_B] [base_net $reset] }
+  puts $report "register $name on [$flop getName] ($domain)"
 }
 
 proc patch_signal {name} {
