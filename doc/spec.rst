@@ -479,8 +479,10 @@ take as 250 um from their boxes, with the flip-flops counted in their own
 clock domain. The placement stage counts them and stops when any type falls
 short, and lists the groups and the counts in ``reports/spares.txt``.
 
-Spare flip-flops are clocked in every cycle, so they cost clock power. Their
-figure is given under Power.
+Spare flip-flops are clocked in every cycle, so they cost clock power. In
+run 35's sign-off the spare cells drew 0.242 mW of the 101.21 mW at the
+workload, nearly all of it in the 54 flip-flops, leaving out the clock tree
+buffers that reach them (section Power).
 
 ECO 1
 ~~~~~
@@ -727,6 +729,10 @@ registers              37.3 mW       22.2 mW       22.2 mW
 logic                  5.6 mW        7.8 mW        7.9 mW
 macros                 48.9 mW       48.9 mW       48.9 mW
 =====================  ============  ============  ============
+
+Run 35, the first base with spare cells, read 101.21 mW in the sign-off,
+of which the spare cells drew 0.242 mW (their instances' power, nearly all
+in the 54 clocked spare flip-flops).
 
 Power grid
 ----------

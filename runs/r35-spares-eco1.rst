@@ -78,10 +78,20 @@ tie cells, and 43,220 others against release 1.2's 43,409.
 Sign-off of run 35's base
 -------------------------
 
-The sign-off passed lock, design, size, structure, antenna, equivalence,
-crossings, placement, bench, coverage, mutants, power, routing, macros, the
-gate-level bench (24 of 24), DRC, the rtl check and LVS with the spares in
-place and no entry for them. It failed the grid check::
+The sign-off (``signoff run signoff/sfc.toml`` at 4ec8081 on run 35's
+build) passed 28 groups with the spares in place and no entry for them:
+among them equivalence, crossings, structure, the gate-level bench (24 of
+24), electrical, slack, clocks, DRC and LVS, and ``record``, whose 19
+figures lie within 2% of release 1.2's::
+
+    power_mw=101.21 setup_slack_ns=0.18761 hold_slack_ns=0.053397 synth_cells=25667
+    SIGNOFF FAIL sfc (not signed off): 28 passed; failed: grid, ir, rebuilt; not applicable: frozen, levels, faults
+
+Power at the workload over its traffic is 101.21 mW against release 1.2's
+101.55 mW. The sign-off's power of each instance gives the spare cells
+0.242 mW, nearly all of it in the 54 clocked flip-flops; the share of the
+clock tree buffers that reach them is not split out. It failed the grid
+check::
 
     fail pins: 3132 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_budget_08_nand2_3/VDD, ...
 
@@ -127,8 +137,19 @@ alone on the same layout passed 11 of 11 items::
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3080
 
 The stage had joined or cut 416 nets; the router moved the others aside.
-The same sign-off trial passed lock, design, size, structure, antenna and
-placement on the ECO 1 layout.
+The same sign-off trial on the ECO 1 layout (stopped after the slack
+check) passed equivalence of the reconnected netlist against the
+synthesised patched RTL (6 of 6 items), lock, design, size, structure,
+antenna, placement, bench, routing, crossings, coverage, parasitics and LVS.
+Besides ``frozen`` and ``rebuilt`` it failed the grid check on the spares'
+supply pins (its final stage predates the fix above), setup, and fanout::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst _21366_/X 12 (at most 8)
+    fail setup/func/slow_1p08V_125C: -8.1885 ns (at least 0), spare_budget_05_sdfrbpq_0/Q to u_budget.band[1]$_DFFE_PP_/D; 13 of 23658 endpoints miss, by 31.85 ns in all
+
+``_21366_`` drives ``u_regs.settings_reset_n``, to which the stage had
+joined the four HYSTERESIS flip-flops' reset pins directly. Reset pins now
+join within the fanout limit like every other load.
 
 ECO 1's timing on the extracted layout missed setup by far::
 
