@@ -34,7 +34,8 @@ it was built. The change and the spare-cell plan were then reviewed by a
 reviewer who had no part in them, who parsed the release 1.2 netlist and
 layout for the cut nets, fanouts and unit boxes and synthesised the
 hysteresis logic alone onto the spare types, and reported R7-1 to R7-9. That
-reviewer ran no flow stage, timing analysis or simulation.
+reviewer ran no flow stage, timing analysis or simulation. R7-10 is a fault
+of the spare plan that the ECO 1 trials on run 35 found.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
