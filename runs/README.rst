@@ -392,14 +392,15 @@ otherwise. A dash means the stage was not reached.
    * - 36
      - 7205643, clean checkout (final stage again at beb6aa9)
      - final and views, spare groups as run 35 with their ties made at
-       placement; sign-off (below)
-     - +0.151 (ECO)
-     - 0 (ECO)
-     - +0.054 at fast, +0.092 at slow (ECO)
+       placement; sign-off: 30 groups pass, ``rebuilt`` fails (views not
+       committed); power 101.17 mW; every pin within 88% of its limits
+     - +0.151 (sign-off)
+     - 0 (sign-off)
+     - +0.054 at fast, +0.092 at slow (sign-off)
      - 0
-     - 0 (router)
-     - \-
-     - \-
+     - 0 (router, sign-off router check and DRC main rules)
+     - 1,090,745 (cells)
+     - 44,841 and 14 macros (1,242 spare cells, 378 spare tie cells)
 
 Records
 -------

@@ -103,6 +103,50 @@ the flag around its ``global_connect`` (beb6aa9), and run 36's final stage
 ran again with it. ``rebuilt`` fails as expected, since the committed views
 are release 1.2's.
 
+Sign-off of run 36's base
+-------------------------
+
+Run 36's sign-off (``signoff run signoff/sfc.toml`` at beb6aa9) failed
+``rebuilt`` alone, since the committed views are release 1.2's; the grid and
+drop checks pass with the spares' supply pins connected::
+
+    SIGNOFF FAIL sfc (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
+
+``checks/pin_margin.tcl`` on its final database with the sign-off's slow
+extraction passed::
+
+    pin_margin: capacitance worst 0.876 of limit at u_plane1.dout[36]$_DFF_P_/Q (262.79 fF / 300.00 fF), 41894 pins
+    pin_margin: slew worst 0.753 of limit at _24209_/Y (1888.88 ps / 2507.40 ps), 45058 pins
+    pin_margin: input slew worst 0.870 of limit at u_plane1.u_sram/A_DIN[15] (517.91 ps / 595.20 ps), 118482 pins
+    PASS pin_margin: every pin within 0.90 of its capacitance limit and 0.90 of its slew limit
+
+======================================  =================  =================
+figure (sign-off)                       release 1.2        run 36
+                                        (run 32)
+======================================  =================  =================
+power at the workload, typical          101.55 mW          101.17 mW
+clock network                           22.52 mW           21.83 mW
+registers                               22.15 mW           22.39 mW
+logic                                   7.93 mW            8.01 mW
+macros                                  48.94 mW           48.94 mW
+setup at slow                           +0.170 ns          +0.151 ns
+hold at fast                            +0.061 ns          +0.054 ns
+hold at slow                            +0.064 ns          +0.092 ns
+clock-pin slew at typical               119 ps             120 ps
+worst load against its limit            299.8 of 300 fF    262.8 of 300 fF
+static drop, VDD                        0.33%              0.33%
+placed cells                            43,409             44,841
+spare cells and their tie cells         \-                 1,242 and 378
+mutants caught of 30 / of 20            30 / 19            29 / 19
+line and branch coverage                98.75 / 98.89%     98.75 / 98.89%
+======================================  =================  =================
+
+The mutant survivors are 14 (the TAP's Test-Logic-Reset decode) and 111 (a
+collecting word's valid term), both listed in the README. The record check
+held all 19 main figures within 2% of release 1.2's. Run
+36 is not the base of release 1.3, since its spare groups are the spread
+ones that ECO 1's timing cannot use (below).
+
 ECO 1 trials on run 35
 ----------------------
 
