@@ -417,7 +417,7 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/stuck_fail_bit.py $(BUILD)/final/sfc.v $(BUILD)/checks/stuck_fail_bit.v > $(BUILD)/checks/stuck_fail_bit.txt
 	! $(PYTHON) checks/mbist_fault.py $(BUILD)/checks/stuck_fail_bit.v --work $(BUILD)/checks/mbist_fault_bad > $(BUILD)/checks/stuck_fail_bit.log
 	$(call expect_all,stuck_fail_bit)
-	$(PYTHON) tests/cases/checks/shift_power_window.py signoff/sfc.toml $(BUILD)/checks/shifted_window.toml > $(BUILD)/checks/shifted_window.txt
+	$(PYTHON) tests/cases/checks/shift_power_window.py signoff/sfc_common.toml $(BUILD)/checks/shifted_window.toml > $(BUILD)/checks/shifted_window.txt
 	! $(PYTHON) checks/power_window.py $(BUILD)/checks/shifted_window.toml --work $(BUILD)/checks/power_window_bad > $(BUILD)/checks/shifted_window.log
 	$(call expect_all,shifted_window)
 	$(PYTHON) tests/cases/checks/pin_overload.py $(BUILD)/final/sfc.odb $(PIN_MARGIN_SPEF) $(BUILD)/checks/pin_overload > $(BUILD)/checks/pin_overload.txt

@@ -226,7 +226,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("netlist")
-    parser.add_argument("--config", default="signoff/sfc.toml")
+    parser.add_argument("--config", default="signoff/sfc_common.toml")
     parser.add_argument("--spec", default="doc/spec.rst")
     options = parser.parse_args()
 

@@ -43,7 +43,7 @@ def measured_window(work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="traffic window of the workload run against the power window")
-    parser.add_argument("config", nargs="?", default=str(ROOT / "signoff/sfc.toml"))
+    parser.add_argument("config", nargs="?", default=str(ROOT / "signoff/sfc_common.toml"))
     parser.add_argument("--work", default=str(build_dir() / "checks/power_window"))
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
     options = parser.parse_args()

@@ -710,7 +710,7 @@ to the end of the cycle of the last plane word (511,546.6 ns), 55,097
 cycles. The bus setup before the first pixel draws little and is left out.
 Averaged over the whole run, release 1.1 read 112.5 mW, and over the traffic
 125.1 mW. ``make check-power-window`` finds both edges in the same run with
-the sign-off's seed and fails when ``signoff/sfc.toml`` states others. The
+the sign-off's seed and fails when ``signoff/sfc_common.toml`` states others. The
 drop and current maps are made at the traffic figure, which is the higher.
 
 The clock power changes (section Clock trees, and the ring and addressed

@@ -501,7 +501,7 @@ def main():
     parser.add_argument("--out", default="runs")
     parser.add_argument("--label", default=None, help="name of the run in the report")
     parser.add_argument("--fragment", default=None, help="also write the taps and drops for the integration notes")
-    parser.add_argument("--config", default=str(ROOT / "signoff/sfc.toml"))
+    parser.add_argument("--config", default=str(ROOT / "signoff/sfc_common.toml"))
     parser.add_argument("--lef", default=str(default_lef))
     parser.add_argument("--openroad", default="openroad")
     arguments = parser.parse_args()
