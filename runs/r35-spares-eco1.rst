@@ -141,6 +141,17 @@ mutants caught of 30 / of 20            30 / 19            29 / 19
 line and branch coverage                98.75 / 98.89%     98.75 / 98.89%
 ======================================  =================  =================
 
+Every own check passed on run 36's build: the scan shift through the eight
+chains (41,158 bits compared, the spares included), the four-state reset on
+the synthesised and final netlists, the grid current (worst 28.5% of the
+limit, Metal1, at 1.25 times the load), no TopMetal2, the outline and scan
+targets, the abstract, the timing models (-41 to +43 ps of the block's),
+the netlist against the DEF and GDS, the eight MBIST fault cases on the RTL
+and the final netlist, the pin margin and the power window. The abstract,
+power window and map scripts ran at abfd45b, which reads the ``[power]``
+table from ``signoff/sfc_common.toml``; at beb6aa9 they still looked for it
+in ``signoff/sfc.toml`` and could not run.
+
 The mutant survivors are 14 (the TAP's Test-Logic-Reset decode) and 111 (a
 collecting word's valid term), both listed in the README. The record check
 held all 19 main figures within 2% of release 1.2's. Run
