@@ -401,6 +401,17 @@ otherwise. A dash means the stage was not reached.
      - 0 (router, sign-off router check and DRC main rules)
      - 1,090,745 (cells)
      - 44,841 and 14 macros (1,242 spare cells, 378 spare tie cells)
+   * - 37
+     - 02c57e3, clean checkout (stages up to the grid from run 36's build)
+     - detailed route, with the packed spare groups; stopped before the
+       ECO stage
+     - -0.16 (global route)
+     - -0.22 (global route)
+     - +0.03 (global route)
+     - 0
+     - 0 (router)
+     - \-
+     - \-
 
 Records
 -------

@@ -229,3 +229,13 @@ beb6aa9) gave, with ideal clocks and placement estimates::
 
 This is design review R7-10. The base with packed groups has not been built
 yet, so ECO 1 is not signed off.
+
+Run 37
+------
+
+Run 37 is ``make views`` in a clean checkout at 02c57e3, with the packed
+groups; its stages up to the grid were taken from run 36's build, since
+their inputs are the same. It read -0.01 ns of setup after the clock tree
+and -0.16 ns at global route with no overflow, and detailed routing ended
+with no violation. It was stopped before its ECO stage, and its routed
+database is kept for the next build of the base.
