@@ -239,3 +239,18 @@ their inputs are the same. It read -0.01 ns of setup after the clock tree
 and -0.16 ns at global route with no overflow, and detailed routing ended
 with no violation. It was stopped before its ECO stage, and its routed
 database is kept for the next build of the base.
+
+A trial of ECO 1 on run 37's routed database (before the base's own ECO
+stage, and without the antenna rounds) bound the patch a mean 50 um from
+the drivers of its inputs and routed it with no violation. On its
+extraction the band path improved from -8.188 to -0.996 ns at slow, still
+short of the +0.10 ns target, while the counted bits read +0.164 to
++0.933 ns and every ECO register's hold is +0.35 ns or more::
+
+    u_budget.threshold_counted[0]            0.164     0.488     1.445
+    u_budget.band[0]                        -0.996      0.44     1.322
+    u_budget.band[1]                        -0.869       0.5     1.496
+
+One fanout buffer took the THRESHOLDS clock gate's enable pin as the load
+it moved, which puts a buffer into a gating path; the stage should move a
+data load instead. Both are left for the next attempt.
