@@ -451,8 +451,12 @@ proc balance_table_clocks {} {
 # mended from its routed wire in the next round. Run 31's third round left
 # u_plane_writer.hold_bank[332] at 0.039 ns of hold at fast: the round's hold
 # cell on it was judged at 0.060 ns on its estimate, and no round was left
-# to judge it on its extraction.
-set repair_rounds 4
+# to judge it on its extraction. In run 37 the third round's hold repair
+# was judged at 0.061 ns, the fourth round's extraction read
+# u_plane_writer.hold_bank[170] at 0.010 ns, and the fourth round's repair
+# was the last. A fifth round is allowed for such a last repair; the rounds
+# still stop as soon as the targets hold.
+set repair_rounds 5
 set changed 0
 set database $build/routed.odb
 for {set round 1} {$round <= $repair_rounds} {incr round} {
