@@ -397,6 +397,83 @@ proc remove_delay_chains {} {
   return [llength $removed]
 }
 
+# HOLD ENDPOINTS THAT THE REPAIR LEAVES
+# repair_timing -hold passed over two endpoints of run 37 in every round
+# from the third on: the scan data input of u_plane_writer.hold_bank[170]
+# at 0.010 ns at fast (7.1 ns of setup slack) and u_table_g.u_sram/A_ADDR[0]
+# at 0.034 ns (0.63 ns of setup slack at slow). Its report then read
+# 0.061 ns with nothing inserted, so the trial it undid left the path on its
+# placement estimate. An endpoint under the hold target on the extractions
+# of two rounds running whose pin is still on the same net after the
+# repair gets a buf_2 before it, which is swapped for a slower delay cell while hold is
+# short and setup at slow stays above the target with the repair's margin.
+# Cells are swapped, not removed, since a buffer removed inside the
+# incremental global route stops the next edit (GRT-0703).
+set hold_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+proc hold_misses {} {
+  set misses [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [sta::find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[sta::time_sta_ui [$path_end slack]] >= $::hold_target} break
+      set pin [[$path_end path] pin]
+      dict set misses [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return $misses
+}
+
+proc pin_slack {name delay} {
+  set slack 1e9
+  foreach corner [expr {$delay eq "max" ? "slow" : "fast slow"}] {
+    foreach path [find_timing_paths -to [get_pins $name] -path_delay $delay -scenes $corner] {
+      set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $slack
+}
+
+proc delay_hold_misses {misses} {
+  global hold_cells hold_target setup_target setup_repair_margin round
+  set setup_floor [expr {$setup_target + $setup_repair_margin}]
+  set count 0
+  dict for {name net_name} $misses {
+    set pin [get_pins $name]
+    if {[get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
+    set before [pin_slack $name min]
+    if {[pin_slack $name max] < $setup_floor + 0.2} {
+      puts [format "eco: no setup slack for a delay cell before %s, left at %.3f ns" $name $before]
+      continue
+    }
+
+    # A buffer that drives this pin alone keeps the pin's slew: the delay
+    # goes ahead of it. An SRAM's hold time grows with its input slew, and
+    # a delay cell on A_ADDR[0] itself gained 10 ps of 0.1 ns.
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [llength [get_pins -of_objects $net -filter "direction==input"]] == 1} {
+      set driver_cell [get_cells -of_objects $driver]
+      if {[string match sg13g2_buf_* [get_property $driver_cell ref_name]]} { set pin [get_pins [get_full_name $driver_cell]/A] }
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set name_base eco_hold_${round}_$count
+    set instance [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name_base -net_name ${name_base}_net]]
+    set kept [lindex $hold_cells 0]
+    foreach cell [lrange $hold_cells 1 end] {
+      if {[pin_slack $name min] >= $hold_target + 0.03} break
+      replace_cell $instance $cell
+      if {[pin_slack $name max] < $setup_floor} {
+        replace_cell $instance $kept
+        break
+      }
+      set kept $cell
+    }
+    puts [format "eco: %s before %s for %s, hold %.3f to %.3f ns, setup %.3f ns at slow" $kept [get_full_name $pin] $name $before [pin_slack $name min] [pin_slack $name max]]
+    incr count
+  }
+  return $count
+}
+
 source flow/macro_clocks.tcl
 
 # TABLE CLOCKS ON THE ROUTED LAYOUT
@@ -458,6 +535,7 @@ proc balance_table_clocks {} {
 # still stop as soon as the targets hold.
 set repair_rounds 5
 set changed 0
+set previous_misses [dict create]
 set database $build/routed.odb
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extracted_timing eco_round_$round $database
@@ -472,6 +550,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set changed 1
 
   set snapshot [take_snapshot]
+  set misses [hold_misses]
+  set persistent [dict filter $misses script {name net_name} {dict exists $previous_misses $name}]
+  set previous_misses $misses
 
   # The margins are for the nets that the repair creates, which are timed
   # from their placement until they are routed: routed wire ran 1.11 times
@@ -491,6 +572,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_design_routed
   repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp -skip_pin_swap
   repair_timing -hold -hold_margin $hold_repair_margin
+  delay_hold_misses $persistent
   set counts {}
   foreach corner {slow fast} {
     lappend counts "$corner [format %.3f [worst_slack min $corner]] ns"
