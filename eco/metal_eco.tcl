@@ -652,46 +652,201 @@ flush $report
 detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
-# A net that breaks the rule gets the free spare diode nearest to its first
-# gate in violation, and is routed again. A diode far from the gate would
-# join the net on a higher layer and protect nothing, so one more than
-# 100 um away stops the stage.
-set diode_reach [expr {100 * $dbu}]
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $build/reports/${eco_name}_antennas_$round.txt]
-  if {$violations == 0} break
-  set stream [open $build/reports/${eco_name}_antennas_$round.txt]
-  set gates [dict create]
-  set net_name ""
+# The detailed router may join a long run to a gate below the layer on which
+# the run reaches its driver, and a metal-only ECO adds no diode. A net in
+# violation is therefore routed again on changed guides. At its first
+# repair, a violation on Metal3 or above keeps the net on that layer and
+# below, so that the run meets its driver on it. Otherwise the net's runs
+# on the layer in violation and below go up two layers, to the next layer
+# of the same direction, away from the gcells of its pins, so that each
+# gate sees its own stub (a jumper). Metal4 has no vertical layer above it
+# for signals, so a net in violation there is kept to Metal4 again. The
+# router still leaves its guides where it must: in a trial on run 37's
+# routed layout net14250 kept five Metal4 segments and one Metal5 segment
+# off its Metal3 guides. From the third repair on, a net takes a free spare
+# diode if one lies within 100 um of its gate. What is left after five
+# rounds is reported, and sign-off's antenna check judges it.
+proc antenna_violations {file} {
+  set result [dict create]
+  set stream [open $file]
+  set net ""
   foreach line [split [read $stream] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
-    if {$net_name ne "" && ![dict exists $gates $net_name] && [regexp {^\s+Pin:\s+(\S+)/[^/\s]+\s} $line -> inst_name]} {
-      dict set gates $net_name $inst_name
-    }
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} continue
+    if {[string match "*VIOLATED*" $line]} { dict set result $net $pin $layer 1 }
   }
   close $stream
-  if {[dict size $gates] == 0} { error "eco: $violations antenna violations, none read from the report" }
-  global_route -start_incremental
-  dict for {name inst_name} $gates {
-    set net [$block findNet $name]
-    set gate [$block findInst $inst_name]
-    if {$net eq "NULL" || $gate eq "NULL"} { error "eco: antenna net $name or gate $inst_name not found" }
-    lassign [center_of $gate] x y
-    set diode [take_spare sg13g2_antennanp $x $y]
-    lassign [center_of $diode] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > $diode_reach} {
-      error "eco: the nearest free spare diode to $inst_name on $name is [$diode getName], over 100 um away"
-    }
-    attach [$diode findITerm A] $net
-    $diode setDoNotTouch 1
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts $report "antenna: diode [$diode getName] beside $inst_name on $name"
+  return $result
+}
+
+proc routing_layer {level} {
+  return [[[ord::get_db] getTech] findRoutingLayer $level]
+}
+
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
   }
-  global_route -end_incremental
+  $net clearGuides
+  return $guides
+}
+
+# Guides above the level go down to the layer of the same direction
+proc cap_guides {net top_level} {
+  foreach entry [guide_list $net] {
+    lassign $entry layer via_layer box congested
+    set levels {}
+    foreach item [list $layer $via_layer] {
+      set level [$item getRoutingLevel]
+      while {$level > $top_level} { incr level -2 }
+      lappend levels $level
+    }
+    odb::dbGuide_create $net [routing_layer [lindex $levels 0]] [routing_layer [lindex $levels 1]] $box $congested
+  }
+}
+
+# Guides on Metal2 up to the level go up two layers, one gcell at a time,
+# except in the gcells of the net's pins, which keep theirs and get every
+# layer up to the jumper's for the via stack.
+proc lift_guides {net top_level} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+  }
+  set highest [expr {min($top_level + 2, 5)}]
+  foreach entry [guide_list $net] {
+    lassign $entry layer via_layer box congested
+    set level [$layer getRoutingLevel]
+    if {$level < 2 || $level > $top_level || $level + 2 > 5} {
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+      continue
+    }
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set step [expr {$vertical ? [$box dx] : [$box dy]}]
+    set from [expr {$vertical ? [$box yMin] : [$box xMin]}]
+    set to [expr {$vertical ? [$box yMax] : [$box xMax]}]
+    for {set low $from} {$low < $to} {incr low $step} {
+      set high [expr {min($low + $step, $to)}]
+      if {$vertical} {
+        set corners [list [$box xMin] $low [$box xMax] $high]
+      } else {
+        set corners [list $low [$box yMin] $high [$box yMax]]
+      }
+      lassign $corners x0 y0 x1 y1
+      set at_pin 0
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$px0 <= $x1 && $px1 >= $x0 && $py0 <= $y1 && $py1 >= $y0} { set at_pin 1 }
+      }
+      set piece [odb::new_Rect {*}$corners]
+      if {$at_pin} {
+        for {set stack $level} {$stack <= $highest} {incr stack} {
+          odb::dbGuide_create $net [routing_layer $stack] [routing_layer $stack] $piece $congested
+        }
+      } else {
+        set up [routing_layer [expr {$level + 2}]]
+        odb::dbGuide_create $net $up $up $piece $congested
+      }
+    }
+  }
+}
+
+# The lowest routing level in violation on a net, and its first gate there
+proc worst_antenna {pins} {
+  set lowest 99
+  set gate ""
+  dict for {pin layers} $pins {
+    foreach name [dict keys $layers] {
+      set level [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+      if {$level > 0 && $level < $lowest} {
+        set lowest $level
+        set gate $pin
+      }
+    }
+  }
+  return [list $lowest $gate]
+}
+
+proc gate_of {pin} {
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "eco: antenna gate $name not found" }
+  return $inst
+}
+
+set diode_reach [expr {100 * $dbu}]
+set antenna_repairs [dict create]
+for {set round 1} {$round <= 5} {incr round} {
+  set file $build/reports/${eco_name}_antennas_$round.txt
+  set violations [check_antennas -report_file $file]
+  if {$violations == 0} break
+  set found [antenna_violations $file]
+  if {[dict size $found] == 0} { error "eco: $violations antenna violations, none read from the report" }
+
+  # Diodes first, inside an incremental global route for their new pins
+  set by_guides {}
+  set diodes {}
+  dict for {name pins} $found {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [find_net [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco: antenna net $name not found" }
+    lassign [worst_antenna $pins] level pin
+    dict incr antenna_repairs [$net getName]
+    set repairs [dict get $antenna_repairs [$net getName]]
+    set gate [gate_of $pin]
+    if {$repairs >= 3} {
+      lassign [center_of $gate] x y
+      set diode [take_spare sg13g2_antennanp $x $y]
+      lassign [center_of $diode] dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $diode_reach} {
+        lappend diodes [list $net $gate $diode]
+        continue
+      }
+      dict lappend free_spares sg13g2_antennanp $diode
+      $diode setDoNotTouch 1
+    }
+    lappend by_guides [list $net $level [expr {$level >= 4 || ($repairs == 1 && $level == 3) ? "cap" : "lift"}]]
+  }
+  if {[llength $diodes]} {
+    global_route -start_incremental
+    foreach entry $diodes {
+      lassign $entry net gate diode
+      attach [$diode findITerm A] $net
+      $diode setDoNotTouch 1
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts $report "antenna round $round: diode [$diode getName] beside [$gate getName] on [$net getName]"
+    }
+    global_route -end_incremental
+  }
+
+  # Guides after the global route, which writes every net's guides
+  foreach entry $by_guides {
+    lassign $entry net level method
+    set layer [[routing_layer $level] getName]
+    if {$method eq "cap"} {
+      cap_guides $net $level
+      puts $report "antenna round $round: [$net getName] kept to $layer and below"
+    } else {
+      lift_guides $net $level
+      puts $report "antenna round $round: [$net getName] lifted two layers between its pins, Metal2 to $layer"
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  flush $report
   detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-if {$violations > 0 && [check_antennas -report_file $build/reports/${eco_name}_antennas.txt] > 0} {
-  error "eco: antenna violations left after three rounds"
+set left 0
+if {$violations > 0} {
+  set left [check_antennas -report_file $build/reports/${eco_name}_antennas.txt]
+}
+if {$left > 0} {
+  set names [dict keys [antenna_violations $build/reports/${eco_name}_antennas.txt]]
+  puts $report "antenna: $left nets still in violation after five rounds: [join $names {, }]"
+  puts "eco: $left nets still break the antenna rule after five rounds ([join $names {, }])"
 }
 
 # REPORT
