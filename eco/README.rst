@@ -52,9 +52,17 @@ The stage works on the base's final database:
   global routing and detailed routing on Metal1 to Metal5. Setup at slow to
   each ECO register on the global routes goes into the report ahead of the
   detailed route. It is a first look only: on run 37's routed layout it read
-  about 1.1 ns better than the extracted layout after detailed routing. A net that then
-  breaks the antenna rule gets the nearest free spare diode, in up to three
-  rounds.
+  about 1.1 ns better than the extracted layout after detailed routing.
+- A net that then breaks the antenna rule, base nets that the router moved
+  aside included, is routed again on changed guides, in up to five rounds.
+  At its first repair a violation on Metal3 or above keeps the net on that
+  layer and below, so that its run meets the driver there. After that its
+  runs up to the layer in violation go two layers up between the gcells of
+  its pins, so that each gate sees only its own stub. From its third repair
+  on, a net takes the nearest free spare diode if it lies within 100 um of
+  the gate. The router can still leave its guides where it must, so what is
+  left after five rounds is reported and left to the sign-off's antenna
+  check.
 
 The stage adds, moves and removes no cell and places no fill. No repair
 command of the flow runs in it, since each of them inserts cells. The
@@ -65,8 +73,8 @@ signal layers and their vias allowed to change.
 The stage writes ``reports/eco1_bind.txt`` in the ECO's build folder: each
 spare count within reach, each bound cell with its spare, path length and
 distance from its place, the registers, the fanout buffers,
-the antenna diodes, the spares of each type before and after, and the nets
-joined or cut.
+each antenna repair, the spares of each type before and after, and the
+nets joined or cut.
 
 ECO 1: band hysteresis
 ----------------------

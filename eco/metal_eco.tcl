@@ -832,7 +832,7 @@ for {set round 1} {$round <= 5} {incr round} {
       puts $report "antenna round $round: [$net getName] kept to $layer and below"
     } else {
       lift_guides $net $level
-      puts $report "antenna round $round: [$net getName] lifted two layers between its pins, Metal2 to $layer"
+      puts $report "antenna round $round: [$net getName] lifted two layers between its pins, runs on $layer and below"
     }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
