@@ -1,5 +1,5 @@
-Runs 35 and 36: spare cells in the base, first trials of ECO 1
-==============================================================
+Runs 35 to 39: spare cells in the base and ECO 1
+================================================
 
 Release 1.3 puts spare cells into the base layout and makes the APL band
 hysteresis as a metal-only change on it (specification, section Spare cells
@@ -380,3 +380,169 @@ database had no antenna violation), and no spare group lies within 100 um
 of its gate. The stage has to mend such a net by routing it again, on other
 layers, before it looks for a diode. Neither that nor ECO 1's sign-off has
 run.
+
+Run 37's ECO stage again, five rounds
+-------------------------------------
+
+Without the refresh after RSZ-0074, and with a fifth round allowed
+(a270123), the stage ran again on run 37's routed database at the default
+thread counts. Its first three rounds repeated the earlier run's figures
+exactly, and the fourth and fifth rounds read the same hold at fast::
+
+    eco: round 4, setup 0.163 ns at slow, hold 0.010 ns at fast (0.159 ns at slow), 0 slew and capacitance misses
+    eco: round 5, setup 0.163 ns at slow, hold 0.010 ns at fast (0.159 ns at slow), 0 slew and capacitance misses
+
+The hold repair of the fourth round started from the extraction's worst
+endpoint and ended with nothing inserted::
+
+        0 |       0 |       0 |            0 |    +0.0% |   0.010 |   0.000 | u_plane_writer.hold_bank[170]$_DFF_P_/SCD
+    final |       0 |       0 |            0 |    +0.0% |   0.061 |   0.000 | u_line2.u_sram/A_DIN[41]
+
+So the estimates were not the cause. The repair passes over two endpoints
+in every round from the second on, and a trial that it undoes leaves the
+path timed on its placement estimate, which reads 0.061 ns. On the fourth
+round's extraction the two endpoints were:
+
+====================================================  ==========  ==============
+endpoint                                              hold, fast  setup, slow
+====================================================  ==========  ==============
+``u_plane_writer.hold_bank[170]`` scan data (driven   +0.010 ns   +7.099 ns
+by ``u_pixel_in.lines[0]``, seven loads)
+``u_table_g.u_sram/A_ADDR[0]`` (``place7566``, a      +0.034 ns   +0.631 ns
+buf_8 that drives it alone)
+====================================================  ==========  ==============
+
+This run, run 38, was stopped in its final step, since its layout was
+run 37's. Each round now takes the endpoints under the hold target on its
+extraction, and after the stock repair gives a buf_2 to each one that was
+under the target on the previous round's extraction too and whose pin is
+still on the same net. The buf_2 goes before the pin, or before the buffer
+that drives the pin alone, and is swapped for dlygate4sd1 and then
+dlygate4sd3 while hold is 30 ps short of the target, as long as setup at
+slow stays above the target with the repair's margin (3a1627f). A
+dlygate4sd1 on ``A_ADDR[0]`` itself had gained 10 ps in a trial on the
+fourth round's extraction, since the SRAM's hold time grows with its
+input slew.
+
+Run 39: the base with the hold cells
+------------------------------------
+
+Run 39 is the ECO stage at 3a1627f on run 37's routed database, at the
+default thread counts, with the final stage and the views. The second and
+third rounds each put two buf_2 on such endpoints, and the fourth round's
+extraction met every target::
+
+    eco: sg13g2_buf_2 before u_plane_writer.hold_bank[170]$_DFF_P_/SCD for u_plane_writer.hold_bank[170]$_DFF_P_/SCD, hold 0.111 to 0.160 ns, setup 6.642 ns at slow
+    eco: sg13g2_buf_2 before u_regs.set_thresholds[13]$_DFF_PN0_/D for u_regs.set_thresholds[13]$_DFF_PN0_/D, hold 0.065 to 0.110 ns, setup 6.946 ns at slow
+    eco: sg13g2_buf_2 before place7566/A for u_table_g.u_sram/A_ADDR[0], hold 0.069 to 0.093 ns, setup 0.603 ns at slow
+    eco: sg13g2_buf_2 before load_slew11606/A for u_line3.u_sram/A_BIST_ADDR[2], hold 0.280 to 0.319 ns, setup 6.532 ns at slow
+    eco: round 4, setup 0.162 ns at slow, hold 0.061 ns at fast (0.161 ns at slow), 0 slew and capacitance misses
+
+The "before" figures are the estimates after the stock repair, which read
+0.05 to 0.25 ns above the extraction on these paths. The rule does not
+look at them, so ``A_BIST_ADDR[2]``, which the stock repair may have
+mended upstream, got a buf_2 as well; the next extraction judges each cell.
+
+``make signoff-run`` on run 39's final layout::
+
+    figures: ... power_mw=101.15 ... setup_slack_ns=0.16243 hold_slack_ns=0.060709 ...
+    SIGNOFF OPEN sfc (not signed off): 30 passed; open: rebuilt; not applicable: frozen, levels, faults
+
+``rebuilt`` stays open until the views are committed with the recording
+run. ``make own-checks`` on the same build passed every check: scan shift
+through 8 chains of 1,269 and 1,270 flops (41,158 bits compared), four-state
+reset on the synthesised and final netlists, EM (worst Metal1 at 29.3% of
+the limit), no TopMetal2, outline and floorplan targets, abstract, timing
+model (-40 to +45 ps of the block's slack), netlist against GDS, the MBIST
+fault cases on the RTL and the final netlist, every pin within 90% of its
+load and slew limits at slow (worst 0.872 of a load limit at
+``u_plane0.dout[13]`` and 0.763 of a slew limit), and the power window.
+
+=====================  ===============  ===============
+figure (sign-off)      run 37           run 39
+=====================  ===============  ===============
+power at the workload  101.15 mW        101.15 mW
+setup at slow          +0.163 ns        +0.162 ns
+hold at fast           +0.010 ns        +0.061 ns
+hold at slow           \-               +0.161 ns
+static drop            \-               0.33%
+placed cells           \-               44,726
+=====================  ===============  ===============
+
+Every base target is met on run 39: SIGNOFF OPEN with only ``rebuilt``,
+setup +0.162 ns, hold +0.061 ns at fast, power 0.4% under release 1.2's
+101.55 mW, and every pin within 90% of its limits.
+
+ECO 1's antenna rounds
+----------------------
+
+Trials on the layout of the second ECO 1 trial (run 37's routed database,
+antenna rounds left out, 14 nets in violation), each with one detailed
+route at four threads:
+
+==========================================  ==========  =================
+repair                                      left        new on base nets
+==========================================  ==========  =================
+wires removed and routed again              10 of 14    2
+guides kept to the layer in violation       8 of 14     2
+(Metal3 and up), others routed again
+then Metal2 runs lifted to Metal4 between   4 of 8      1
+the pins, Metal3 and up kept again
+==========================================  ==========  =================
+
+The nets that kept their violation had left their guides: net14250 held
+five Metal4 segments and a Metal5 one off Metal3 guides, so its driver
+still joined the run above Metal3. The stage now keeps a net to the layer
+in violation at its first repair, lifts its runs up to that layer two
+layers between its pins after that, tries a spare diode within 100 um from
+the third repair, and after five rounds reports what is left for the
+sign-off's antenna check (e470901). A full trial of the stage on run 37's
+final layout at four threads went from 8 nets to 3, and stopped at the
+third round on a gate name that it looked up without its escapes, which
+is mended.
+
+ECO 1 on run 39
+---------------
+
+``make eco1-views`` on run 39's final layout at e470901 bound 273 spares,
+joined or cut 459 nets and took no spare diode. The antenna rounds went
+from 8 nets to 4, 1, 1, 1 and 1::
+
+    eco: 1 nets still break the antenna rule after five rounds (net8168)
+
+``net8168`` is a base net to the D input of
+``u_mbist.g_wide[8].u_collar.bist_background``, which the router moved
+aside. It reads a cumulative ratio of 240 on Metal4 against 200, and since
+Metal4 is the top vertical signal layer it was kept to Metal4 three more
+times with no change; no free spare diode lies within 100 um of its gate.
+
+``make eco1-signoff-run`` on that layout::
+
+    fail nets: 1 nets break an antenna rule: net8168 on Metal4 at u_mbist.g_wide[8].u_collar.bist_background$_DFF_P_/D (ratio 239.97, at most 200.00)
+    fail pending/*: nothing fails under the pending row sfc-eco1:slack: remove the row
+    figures: ... power_mw=101.16 ... setup_slack_ns=0.17067 hold_slack_ns=0.053209 ...
+    SIGNOFF FAIL sfc-eco1 (not signed off): 28 passed; failed: antenna, slack; open: rebuilt, record; not applicable: levels, faults
+
+The equivalence of the reconnected netlist against the synthesised patched
+RTL passed, and so did the frozen group: no cell added, removed, resized or
+moved, ports, pins, outline, placement, base layers and clock tree
+unchanged, and 2,999 nets routed again. ``slack`` failed only on its stale
+pending row, which is now removed: setup and hold meet the base's targets
+in every mode and corner.
+
+=========================  ===============  ===============
+figure (sign-off)          run 39 base      run 39 ECO 1
+=========================  ===============  ===============
+power at the workload      101.15 mW        101.16 mW
+setup at slow              +0.162 ns        +0.171 ns
+hold at fast               +0.061 ns        +0.053 ns
+hold at slow               +0.161 ns        +0.162 ns
+static drop                0.33%            0.33%
+wire length                5.024 m          5.052 m
+antenna violations         0                1 (net8168)
+spares used                \-               273 of 1,242, no diode
+=========================  ===============  ===============
+
+ECO 1's antenna check is the one target missed (pending row
+``sfc-eco1:antenna``); two attempts have missed it, the stop on a diode out
+of reach on run 37's layout and these guide changes.
