@@ -35,7 +35,8 @@ reviewer who had no part in them, who parsed the release 1.2 netlist and
 layout for the cut nets, fanouts and unit boxes and synthesised the
 hysteresis logic alone onto the spare types, and reported R7-1 to R7-9. That
 reviewer ran no flow stage, timing analysis or simulation. R7-10 is a fault
-of the spare plan that the ECO 1 trials on run 35 found.
+of the spare plan that the ECO 1 trials on run 35 found, and R7-11 one that
+ECO 1 on runs 37 and 39 found.
 
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
@@ -495,9 +496,9 @@ are kept with the runs.
        the registers to the snapshot flop, a long net of the kind that
        needed diodes before (503 in run 32).
      - serious
-     - Spare groups hold a diode. The ECO joins a spare diode or buffer
-       to a net that breaks the rule, and runs no repair that inserts
-       cells.
+     - Spare groups hold a diode. The ECO routes a net that breaks the
+       rule again on changed guides or joins a spare diode to it (R7-11),
+       and runs no repair that inserts cells.
      - The ECO configuration's antenna check with its frozen group
        passing (no cell added).
    * - EC-4 A 90% capacitance target cannot be read from the sign-off
@@ -630,3 +631,18 @@ are kept with the runs.
        read +0.277 ns at slow, extracted.
      - ECO 1's timing (``make eco1-timing``) and the sign-off's setup at
        slow on the ECO 1 layout of a base built with the packed groups.
+       On run 39's ECO 1 layout it reads +0.171 ns.
+   * - R7-11 Base nets moved aside by the ECO's router
+     - To make room for the patch, the detailed router moves base nets
+       aside (2,999 in run 39), and a moved net can end in a long run at a
+       gate far from every spare diode: ``net9767`` on run 37's ECO 1
+       layout, and ``net8168`` on run 39's, a Metal4 run at a ratio of 240
+       against 200.
+     - serious
+     - A net in violation is routed again on changed guides, kept to the
+       layer in violation at its first repair and lifted two layers
+       between its pins after that, in up to five rounds, with a spare
+       diode within 100 um from its third repair. Metal4 runs have no
+       vertical layer above them, and ``net8168`` is left open.
+     - The ECO configuration's antenna check, which fails on run 39's
+       ECO 1 layout on ``net8168`` alone.

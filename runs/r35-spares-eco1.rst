@@ -546,3 +546,41 @@ spares used                \-               273 of 1,242, no diode
 ECO 1's antenna check is the one target missed (pending row
 ``sfc-eco1:antenna``); two attempts have missed it, the stop on a diode out
 of reach on run 37's layout and these guide changes.
+
+The spares that ECO 1 took and left, from the stage's report
+(``reports/eco1_bind.txt``)::
+
+    spare                    before   used   left
+    sg13g2_sdfrbpq_1:clk_px      40      7     33
+    sg13g2_sdfrbpq_1:hclk        14      4     10
+    sg13g2_nand2_1              216     56    160
+    sg13g2_nor2_1               216     45    171
+    sg13g2_o21ai_1              162     51    111
+    sg13g2_a21oi_1              162     47    115
+    sg13g2_inv_1                162     46    116
+    sg13g2_xnor2_1               54     11     43
+    sg13g2_xor2_1                54      6     48
+    sg13g2_buf_4                 54      9     45
+    sg13g2_mux2_1                54      0     54
+    sg13g2_antennanp             54      0     54
+    nets joined or cut: 459
+
+``make eco1-own-checks`` on the same build passed every check: scan shift
+through the eight chains (41,158 bits compared), four-state reset on the
+patched synthesis and the ECO netlist, EM (Metal1 29.3%), no TopMetal2,
+outline and floorplan targets, abstract, timing model (-40 to +45 ps),
+netlist against GDS, the eight MBIST fault cases on the RTL and the ECO
+netlist, and every pin within 90% of its limits (worst 0.872 of a load
+limit, 0.763 of a slew limit). ``make eco1-timing`` on the extracted layout
+met the base's targets at every ECO register::
+
+    whole block: setup 0.171 ns at slow, hold 0.053 ns at fast and 0.162 ns at slow
+    u_budget.band[0]                         0.171     0.403     1.181
+    u_budget.band[1]                         0.475     0.416     1.216
+    u_budget.threshold_counted[1]             1.11     0.332     0.932
+
+The band path, which missed by 8.188 ns on run 35's trial layout, now sets
+the block's worst setup slack at +0.171 ns.
+
+``runs/r39-layout.png`` is run 39's final base layout, drawn by ``make
+picture``.
