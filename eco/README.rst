@@ -53,9 +53,18 @@ The stage works on the base's final database:
   each ECO register on the global routes goes into the report ahead of the
   detailed route. It is a first look only: on run 37's routed layout it read
   about 1.1 ns better than the extracted layout after detailed routing.
-- A net that then breaks the antenna rule, base nets that the router moved
-  aside included, is routed again on changed guides, in up to five rounds.
-  At its first repair a violation on Metal3 or above keeps the net on that
+- A base net that then breaks the antenna rule with its pins as the base
+  had them, but with a wire that the router moved aside for a new net, gets
+  its base wire back from the base's database, which passed the rule. The
+  wire is written as FIXED until the antenna rounds end, so that the
+  router draws around it, and the nets whose changed wires lie on it or
+  closer than the layer's spacing lose their wires and are routed again.
+  A trial on run 39's ECO layout gave net8168 its base wire back (two nets
+  beside it rerouted, a tie net and a clock net that the ECO had already
+  moved) and left it within the rule, with two other nets in violation for
+  the next round.
+- Any other net that breaks the antenna rule is routed again on changed
+  guides, in up to five rounds. At its first repair a violation on Metal3 or above keeps the net on that
   layer and below, so that its run meets the driver there. After that its
   runs up to the layer in violation go two layers up between the gcells of
   its pins, so that each gate sees only its own stub. From its third repair

@@ -653,9 +653,10 @@ detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 6
 
 # ANTENNAS
 # The detailed router may join a long run to a gate below the layer on which
-# the run reaches its driver, and a metal-only ECO adds no diode. A net in
-# violation is therefore routed again on changed guides. At its first
-# repair, a violation on Metal3 or above keeps the net on that layer and
+# the run reaches its driver, and a metal-only ECO adds no diode. A base
+# net that the router moved gets its base wire back at its first repair
+# (base wires, below). Any other net in violation is routed again on
+# changed guides. At its first repair, a violation on Metal3 or above keeps the net on that layer and
 # below, so that the run meets its driver on it. Otherwise the net's runs
 # on the layer in violation and below go up two layers, to the next layer
 # of the same direction, away from the gcells of its pins, so that each
@@ -778,7 +779,186 @@ proc gate_of {pin} {
   return $inst
 }
 
+# Base wires. A base net whose pins the ECO left as they were passed the
+# antenna rule with its base wire; the ECO's router may move it aside for a
+# new net and into a violation (run 39: net8168, from below 200 to 239.97
+# on Metal4). Such a net gets its base wire back from the base's database
+# at its first repair, written as FIXED so that the detailed router routes
+# around it and no rip-up moves it until the antenna rounds end, and the
+# nets whose wires now lie on it or within a spacing of it lose their wires
+# for the router to draw them again. A net whose wire is still the one it
+# had in the base stood beside the base wire there and keeps its wire.
+proc pin_ids {net} {
+  set ids {}
+  foreach iterm [$net getITerms] { lappend ids [$iterm getId] }
+  foreach bterm [$net getBTerms] { lappend ids b[$bterm getId] }
+  return [lsort $ids]
+}
+
+# Segments and vias of a wire as {layer xMin yMin xMax yMax}; a via gives
+# its outline on both of its layers
+proc wire_boxes {wire} {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      set box [$shape getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { error "eco: a block via in [[$wire getNet] getName]" }
+        lappend boxes [list [[$via getBottomLayer] getName] {*}$corners]
+        lappend boxes [list [[$via getTopLayer] getName] {*}$corners]
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] {*}$corners]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The patches (RECT) of a wire, in order, from its raw encoding
+proc wire_patches {wire} {
+  set patches {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                          [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  return $patches
+}
+
+# The steps of a wire: paths with their layer, points, tech vias and
+# patches (RECT, read from the raw encoding since the decoder's getRect
+# takes output arguments)
+proc wire_steps {wire} {
+  set patches [wire_patches $wire]
+  set steps {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patch 0
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 { lappend steps [list path [[$decoder getLayer] getName]] }
+      4 { lappend steps [list point {*}[$decoder getPoint]] }
+      7 { lappend steps [list via [[$decoder getTechVia] getName]] }
+      8 { lappend steps [list rect {*}[lindex $patches $patch]]; incr patch }
+      11 {}
+      default { error "eco: wire of [[$wire getNet] getName] has a step ($op) that cannot be copied" }
+    }
+  }
+  if {$patch != [llength $patches]} { error "eco: [[$wire getNet] getName]: $patch of [llength $patches] patches read" }
+  return $steps
+}
+
+# Writes the steps as the net's wire, every path of the given type
+# (FIXED keeps the detailed router from moving the net), and checks that
+# the wire gives the shapes expected
+proc write_wire {net steps type expected_boxes} {
+  set tech [[[$net getBlock] getDb] getTech]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    set args [lassign $step kind]
+    switch -- $kind {
+      path { $encoder newPath [$tech findLayer [lindex $args 0]] $type }
+      point { $encoder addPoint {*}$args }
+      via { $encoder addTechVia [$tech findVia [lindex $args 0]] }
+      rect { $encoder addRect {*}$args }
+    }
+  }
+  $encoder end
+  if {[lsort [wire_boxes $wire]] ne [lsort $expected_boxes] || [wire_steps $wire] ne $steps} {
+    error "eco: the wire written for [$net getName] differs from its source"
+  }
+  return $wire
+}
+
+# Two boxes on one layer closer than the layer's minimum spacing
+proc boxes_meet {a b} {
+  lassign $a la ax0 ay0 ax1 ay1
+  lassign $b lb bx0 by0 bx1 by1
+  if {$la ne $lb} { return 0 }
+  set margin $::min_spacing($la)
+  return [expr {$ax0 - $margin < $bx1 && $bx0 < $ax1 + $margin && $ay0 - $margin < $by1 && $by0 < $ay1 + $margin}]
+}
+
+# Nets of the block, other than the given one, whose wires lie on or
+# within the minimum spacing of the given boxes, and whose wires are not
+# the ones they had in the base (which stood beside the base wire there)
+proc nets_on_boxes {block base_block boxes skip} {
+  foreach layer [[[$block getDb] getTech] getLayers] {
+    set ::min_spacing([$layer getName]) [$layer getSpacing]
+  }
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach box $boxes {
+    lassign $box layer bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]; set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]; set y1 [expr {max($y1, $by1)}]
+  }
+  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach net [$block getNets] {
+    if {$net eq $skip || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    # A wire stays near the box of its pins; 50 um more allows for detours
+    set px0 1e12; set py0 1e12; set px1 -1e12; set py1 -1e12
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set px0 [expr {min($px0, [$pin xMin])}]; set py0 [expr {min($py0, [$pin yMin])}]
+      set px1 [expr {max($px1, [$pin xMax])}]; set py1 [expr {max($py1, [$pin yMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      set px0 [expr {min($px0, [$pin xMin])}]; set py0 [expr {min($py0, [$pin yMin])}]
+      set px1 [expr {max($px1, [$pin xMax])}]; set py1 [expr {max($py1, [$pin yMax])}]
+    }
+    if {$px0 - $reach > $x1 || $px1 + $reach < $x0 || $py0 - $reach > $y1 || $py1 + $reach < $y0} continue
+    set hit 0
+    foreach mine [wire_boxes [$net getWire]] {
+      foreach box $boxes {
+        if {[boxes_meet $mine $box]} { set hit 1; break }
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    set base_net [$base_block findNet [$net getName]]
+    if {$base_net ne "NULL" && [$base_net getWire] ne "NULL"
+        && [lsort [wire_boxes [$base_net getWire]]] eq [lsort [wire_boxes [$net getWire]]]} continue
+    lappend found $net
+  }
+  return $found
+}
+
+set base_copy ""
+proc base_block {} {
+  if {$::base_copy eq ""} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(BASE_DB)
+    set ::base_copy [[$base_db getChip] getBlock]
+  }
+  return $::base_copy
+}
+
+# The base net of a net whose pins the ECO left and whose wire it changed,
+# or NULL
+proc moved_base_net {net} {
+  set base_net [[base_block] findNet [$net getName]]
+  if {$base_net eq "NULL" || [$base_net getWire] eq "NULL" || [$net getWire] eq "NULL"} { return NULL }
+  if {[pin_ids $base_net] ne [pin_ids $net]} { return NULL }
+  if {[lsort [wire_boxes [$base_net getWire]]] eq [lsort [wire_boxes [$net getWire]]]} { return NULL }
+  return $base_net
+}
+
 set diode_reach [expr {100 * $dbu}]
+set held_wires [dict create]
 set antenna_repairs [dict create]
 for {set round 1} {$round <= 5} {incr round} {
   set file $build/reports/${eco_name}_antennas_$round.txt
@@ -798,6 +978,24 @@ for {set round 1} {$round <= 5} {incr round} {
     dict incr antenna_repairs [$net getName]
     set repairs [dict get $antenna_repairs [$net getName]]
     set gate [gate_of $pin]
+    if {[dict exists $held_wires [$net getName]]} {
+      puts $report "antenna round $round: [$net getName] breaks the rule on its base wire, which is kept"
+      continue
+    }
+    if {$repairs == 1} {
+      set base_net [moved_base_net $net]
+      if {$base_net ne "NULL"} {
+        set steps [wire_steps [$base_net getWire]]
+        set boxes [wire_boxes [$base_net getWire]]
+        write_wire $net $steps FIXED $boxes
+        dict set held_wires [$net getName] [list $net $steps $boxes]
+        set others [nets_on_boxes $block [base_block] $boxes $net]
+        foreach other $others { odb::dbWire_destroy [$other getWire] }
+        puts $report "antenna round $round: [$net getName] given its base wire back, held;\
+          [llength $others] nets beside it lose their wires: [join [lmap other $others {$other getName}] {, }]"
+        continue
+      }
+    }
     if {$repairs >= 3} {
       lassign [center_of $gate] x y
       set diode [take_spare sg13g2_antennanp $x $y]
@@ -838,6 +1036,11 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   flush $report
   detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+# The held base wires go back to ROUTED with the same shapes
+dict for {name entry} $held_wires {
+  lassign $entry net steps boxes
+  write_wire $net $steps ROUTED $boxes
 }
 set left 0
 if {$violations > 0} {
