@@ -156,7 +156,7 @@ $(ECO1)/stamps/synth: flow/synth.tcl flow/config.tcl FORCE
 	$(stamp)
 $(ECO1)/stamps/patch: eco/eco1/logic.sv eco/patch_synth.tcl flow/config.tcl FORCE
 	$(stamp)
-$(ECO1)/stamps/eco: eco/eco1/cuts.tcl eco/metal_eco.tcl flow/config.tcl FORCE
+$(ECO1)/stamps/eco: eco/eco1/cuts.tcl eco/metal_eco.tcl eco/antenna_round.tcl eco/eco_procs.tcl flow/config.tcl FORCE
 	$(stamp)
 
 $(ECO1_SRC)/design.json: $(ECO1)/stamps/src
@@ -182,8 +182,15 @@ $(ECO1)/patch/logic.v: $(ECO1)/stamps/patch
 # Bound, joined and routed on the base's final database
 $(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
 	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	rm -f $(ECO1)/eco.odb $(ECO1)/eco_round.odb $(ECO1)/eco_state.tcl $(ECO1)/logs/eco_antenna_*.log
 	BUILD=$(ECO1) BASE_DB=$(BUILD)/final/sfc.odb PATCH_NETLIST=$(ECO1)/patch/logic.v CUTS=eco/eco1/cuts.tcl ECO_NAME=eco1 \
 	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/metal_eco.tcl > $(ECO1)/logs/eco.log 2>&1 || (tail -20 $(ECO1)/logs/eco.log; exit 1)
+	for round in 1 2 3 4 5 final; do \
+	  log=$(ECO1)/logs/eco_antenna_$$round.log; \
+	  BUILD=$(ECO1) BASE_DB=$(BUILD)/final/sfc.odb ECO_NAME=eco1 ROUND=$$round FLOW_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) eco/antenna_round.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^eco:" $$log || true; \
+	done
 
 # ECO 1's hand-off views, made by the base's rules in its own folder. The
 # database is taken as it is, so make does not look for the base's stages

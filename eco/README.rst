@@ -19,6 +19,11 @@ file                        contents
                             logic types (Yosys, slow Liberty)
 ``eco/metal_eco.tcl``       the ECO stage: reads the patch netlist and the cut
                             table, binds, connects and routes
+``eco/antenna_round.tcl``   one round of the stage's antenna repair, or its
+                            end (spare table, ``eco.odb``), each run by make
+                            in a process of its own
+``eco/eco_procs.tcl``       procedures that both share (free spares, names,
+                            joining a pin to a net)
 ``eco/design_copy.py``      ``design.json`` of the patched copy
 ``eco/eco1/``               ECO 1: its patches, logic and cut table
 ==========================  ===================================================
@@ -62,7 +67,12 @@ The stage works on the base's final database:
   A trial on run 39's ECO layout gave net8168 its base wire back (two nets
   beside it rerouted, a tie net and a clock net that the ECO had already
   moved) and left it within the rule, with two other nets in violation for
-  the next round.
+  the next round. Each antenna round runs in a process of its own, since
+  the detailed router keeps its own copy of each net that it has routed
+  from one call to the next and writes that back over a wire set by
+  script: run 40, with the rounds in the stage's process, ended with its
+  base wires back but with wires of other nets closer to them than the
+  spacing rule allows.
 - Any other net that breaks the antenna rule is routed again on changed
   guides, in up to five rounds. At its first repair a violation on Metal3 or above keeps the net on that
   layer and below, so that its run meets the driver there. After that its
