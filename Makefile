@@ -193,10 +193,13 @@ $(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
 	done
 
 # ECO 1's hand-off views, made by the base's rules in its own folder. The
-# database is taken as it is, so make does not look for the base's stages
-# there.
+# base's stages ahead of the database are taken as done, so make neither
+# looks for them there nor remakes the database, and the views follow the
+# database's own date. (Taking the database itself as done, as before,
+# left the views of an earlier ECO in place: runs 40 and 41.)
+ECO1_TAKEN := -o $(ECO1)/routed.odb -o $(ECO1)/stamps/eco
 $(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
-	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb $(ECO1)/final/sfc.gds
+	$(MAKE) --no-print-directory BUILD=$(ECO1) $(ECO1_TAKEN) $(ECO1)/final/sfc.gds
 
 # The base's timing targets on ECO 1's extracted layout
 eco1-timing: $(ECO1)/eco.odb
@@ -205,7 +208,7 @@ eco1-timing: $(ECO1)/eco.odb
 	cat $(ECO1)/reports/eco1_timing.txt
 
 eco1-views: $(ECO1)/final/sfc.gds
-	$(MAKE) --no-print-directory BUILD=$(ECO1) -o $(ECO1)/eco.odb views
+	$(MAKE) --no-print-directory BUILD=$(ECO1) $(ECO1_TAKEN) views
 
 eco1-views-commit: eco1-views
 	@mkdir -p views/eco1
