@@ -496,11 +496,12 @@ are kept with the runs.
        the registers to the snapshot flop, a long net of the kind that
        needed diodes before (503 in run 32).
      - serious
-     - Spare groups hold a diode. The ECO routes a net that breaks the
-       rule again on changed guides or joins a spare diode to it (R7-11),
-       and runs no repair that inserts cells.
+     - Spare groups hold a diode. The ECO gives a moved base net its base
+       wire back, routes any other net that breaks the rule again on
+       changed guides or joins a spare diode to it (R7-11), and runs no
+       repair that inserts cells.
      - The ECO configuration's antenna check with its frozen group
-       passing (no cell added).
+       passing (no cell added): both pass on run 41's ECO 1 layout.
    * - EC-4 A 90% capacitance target cannot be read from the sign-off
        report
      - The sign-off prints only the pin with the least slack in fF.
@@ -639,10 +640,13 @@ are kept with the runs.
        layout, and ``net8168`` on run 39's, a Metal4 run at a ratio of 240
        against 200.
      - serious
-     - A net in violation is routed again on changed guides, kept to the
-       layer in violation at its first repair and lifted two layers
-       between its pins after that, in up to five rounds, with a spare
-       diode within 100 um from its third repair. Metal4 runs have no
-       vertical layer above them, and ``net8168`` is left open.
-     - The ECO configuration's antenna check, which fails on run 39's
-       ECO 1 layout on ``net8168`` alone.
+     - A moved base net in violation, with its pins as the base had
+       them, gets its base wire back at its first repair, held FIXED
+       through the antenna rounds, and the changed nets on it are routed
+       again; each round runs in a process of its own, since the router
+       writes its own copy of a net back within one process (run 40). Any
+       other net in violation is routed again on changed guides, with a
+       spare diode within 100 um from its third repair.
+     - The ECO configuration's antenna check, which failed on run 39's
+       ECO 1 layout on ``net8168`` alone and passes on run 41's (eight
+       base wires given back, 8, 3, 1 and 0 nets in violation by round).

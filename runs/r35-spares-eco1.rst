@@ -1,4 +1,4 @@
-Runs 35 to 39: spare cells in the base and ECO 1
+Runs 35 to 41: spare cells in the base and ECO 1
 ================================================
 
 Release 1.3 puts spare cells into the base layout and makes the APL band
@@ -584,3 +584,106 @@ the block's worst setup slack at +0.171 ns.
 
 ``runs/r39-layout.png`` is run 39's final base layout, drawn by ``make
 picture``.
+
+ECO 1's third antenna attempt: base wires (runs 40 and 41)
+-----------------------------------------------------------
+
+``net8168``'s report on run 39 shows what the router changed: the net's gate
+side (both collar flops, a Metal4 column of about 220 um and Metal3 to the
+second flop) reaches its driver only on Metal5, and the ECO's route climbs
+to Metal5 for a 1 um jog near the driver instead of near the gates, so
+100 um more of Metal3 and 86 um of Metal4 hang on the gates (cumulative
+ratio 98.1 on Metal3 plus 141.2 on Metal4). The base wire had passed the
+rule. The nearest free spare diode lies 283 um from the nearer gate, so a
+diode is out of reach. The stage now gives a base net in violation whose
+pins the ECO left, and whose wire the router moved, its base wire back from
+the base's database at its first repair, written as FIXED so that the
+router draws around it, and takes the wires off the changed nets that lie
+on it or closer than the layer's spacing (e4da6d8). A trial on run 39's ECO
+layout (one detailed route at 14 threads) left ``net8168`` on its base wire
+and within the rule, with two other nets in violation for the next round.
+
+Run 40 is that stage on run 39's base. Its reports showed every held net
+in violation again in rounds 2 to 5 with its round-1 ratio (``net8168``
+302.61 each time), and the end of the stage wrote the base wires back over
+what the router had left. Trials found the cause: within one process the
+detailed router keeps its own copy of each net that it has routed and
+writes that copy back, so a wire set by script between two of its calls is
+lost; read fresh in a new process, a FIXED wire stays where it is. Run 40's
+layout was not signed off.
+
+Each antenna round now runs in a process of its own, and the stage's
+shared procedures sit in ``eco/eco_procs.tcl`` (1feda6f). Run 41 is that
+stage on run 39's base::
+
+    antenna round 1: net8168 given its base wire back, held; 2 nets beside it lose their wires: ...
+    antenna round 1: net9767, net14250, net14262, net16477 given their base wires back (2, 2, 3, 4 nets beside)
+    antenna round 1: _00343_, eco1_read_data_next_2_ kept to Metal4, u_budget.threshold_counted[2] to Metal3
+    antenna round 2: tie_sg13g2_tiehi_472_net and net14377 given their base wires back (0 and 8 nets beside)
+    antenna round 2: u_budget.threshold_counted[2] lifted two layers between its pins
+    antenna round 3: tie_sg13g2_tiehi_1046_net given its base wire back (3 nets beside)
+    eco: antenna round 5 not needed
+    eco: 273 spares bound, 459 nets joined or cut
+
+The rounds found 8, 3, 1 and 0 nets in violation, and each detailed route
+ended with no routing violation. The nets that lost their wires beside a
+base wire include three clock nets that the ECO had already moved.
+
+Runs 40 and 41 also showed that ECO 1's views had not followed its
+database: the inner make that builds them took the database itself as done
+(``-o``), so the final stage did not run again and the first sign-off of
+run 41 judged run 39's ECO layout (the same ratio on ``net8168`` and the
+same figures). The inner make now takes only the base's stages ahead of the
+database as done (e6241ef), and run 41's final stage and views ran again.
+
+The recording run
+-----------------
+
+The recording run is ``make signoff-run SIGNOFF_FLAGS=--record`` on run 39's
+base at e6241ef, and ``make eco1-signoff-run SIGNOFF_FLAGS=--record`` on run
+41's ECO 1 at c207187 (a first one at e6241ef failed only on the stale
+``sfc-eco1:antenna`` and ``sfc-eco1:record`` pending rows, which that commit
+removes), each with the own checks on the same build::
+
+    SIGNOFF OPEN sfc (not signed off): 29 passed; open: rebuilt; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN sfc-eco1 (not signed off): 30 passed; open: rebuilt; not applicable: levels, faults, record
+
+``rebuilt`` was open in both, since the views were committed after it
+(``make views-commit``, ``make eco1-views-commit`` and ``make
+maps-commit``, with the maps labelled run 39). ECO 1's frozen group passed
+11 of 11 items: no cell added, removed, resized or moved, ports, pins, pin
+order, outline, placement, base layers, clock tree, TopMetal1 and TopMetal2
+unchanged, and 3,033 nets routed again. Its antenna check passed.
+
+=========================  ===============  ===============
+figure (sign-off)          run 39 base      run 41 ECO 1
+=========================  ===============  ===============
+power at the workload      101.15 mW        101.16 mW
+setup at slow              +0.162 ns        +0.157 ns
+hold at fast               +0.061 ns        +0.053 ns
+static drop (1.25x, VDD)   0.413%           0.419%
+wire length                5.024 m          5.052 m
+cells, cell area           44,726, 1.0898 mm2  the same cells
+antenna violations         0                0
+spares used                \-               273 of 1,242, no diode
+nets routed again          \-               3,033
+worst load, slew (slow)    0.872, 0.763     0.872, 0.764
+=========================  ===============  ===============
+
+Every own check passed on both builds (``make own-checks`` and ``make
+eco1-own-checks``): scan shift through the eight chains (41,158 bits
+compared), four-state reset on the synthesised and final netlists (ECO 1:
+the patched synthesis and the ECO netlist), EM (Metal1 29.3%), no
+TopMetal2, outline and floorplan targets, abstract, timing model (-40 to
++45 ps), netlist against GDS, the eight MBIST fault cases on the RTL and
+the final or ECO netlist, every pin within 90% of its load and slew limits,
+and the power window. ``make eco1-timing`` met the base's targets at every
+ECO register::
+
+    whole block: setup 0.157 ns at slow, hold 0.053 ns at fast and 0.158 ns at slow
+    u_budget.band[0]                         0.157     0.403     1.182
+    u_budget.threshold_counted[1]            1.082     0.332     0.932
+
+Every target of release 1.3 is met on these builds. Hold at fast on ECO 1
+(+0.053 ns) is 3 ps over the target, the least margin of any figure.
+
