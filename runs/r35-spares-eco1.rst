@@ -687,3 +687,53 @@ ECO register::
 Every target of release 1.3 is met on these builds. Hold at fast on ECO 1
 (+0.053 ns) is 3 ps over the target, the least margin of any figure.
 
+
+The release run
+---------------
+
+Run 42 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+8411f7f, the commit that holds the recording run's views, maps and record,
+in a build folder that started empty, at the Makefile's thread counts
+(eight for the flow, 14 for detailed routing). It took 4 h 41 min, from
+23:52 to 04:33, with the two sign-offs side by side (about 37 minutes)::
+
+    SIGNOFF PASS sfc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS sfc-eco1: 32 passed; not applicable: levels, faults
+
+Both ``rebuilt`` groups passed 10 of 10 items and both ``record`` groups
+19 of 19. Every figure of the record came out equal at the record's
+precision. The synthesized netlist and the placement, clock tree, global
+route and routed databases are byte for byte equal to run 37's, the base's
+ECO and final databases to run 39's, and ECO 1's final database to run
+41's. So are the abstracts, netlists and slow and fast models of both, and
+ECO 1's typical models, which were compared by file. ECO 1's stage again
+bound 273 spares and joined or cut 459 nets, and its antenna rounds found
+8, 3, 1 and 0 violations, as in run 41.
+
+Every own check passed on both layouts (``make own-checks`` and ``make
+eco1-own-checks`` inside ``make signoff``), with the same figures as the
+recording run: scan shift 41,158 bits through chains of 1,269 and 1,270
+flops, four-state reset on the synthesized and final netlists, EM (Metal1
+29.3%, vias 6.1%), no TopMetal2, outline and floorplan targets, abstract,
+timing models (-40 to +45 ps), netlist against GDS, the eight MBIST fault
+cases, the power window, and the pin margin::
+
+    pin_margin: capacitance worst 0.872 of limit at u_plane0.dout[13]$_DFF_P_/Q (261.50 fF / 300.00 fF), 41869 pins
+    pin_margin: slew worst 0.763 of limit at _26548_/Y (1914.22 ps / 2507.40 ps), 45033 pins
+    whole block: setup 0.157 ns at slow, hold 0.053 ns at fast and 0.158 ns at slow
+
+``make signoff`` printed no error, and ``git status`` in the checkout was
+empty afterwards. The maps that the run wrote into the build folder carry
+the label of the build folder, not a run number, and were not committed.
+
+The mutant check of the base left survivors 14, 99 and 111 (29 of 30, 18
+of 20 control) and that of ECO 1 survivors 99 and 110 (30 of 30, 18 of 20
+control), all of them listed in the README.
+
+``make checks-bad`` ran at 8411f7f on run 39's build while run 42 was
+routing, and every own check failed on its bad input, among them the pin
+margin check on a load raised to 0.960 of a buf_16's limit::
+
+    FAIL pin_margin: capacitance 0.960 of limit at wire16231/X (4608.00 fF / 4800.00 fF), above 0.90
+    FAIL mbist_fault: 2 of 16 runs failed (netlist narrow_dout0, netlist narrow_cell0), 149 s
+    FAIL power window: from_ns is 52439.969 in build/sfc/checks/shifted_window.toml, the workload run gives 52431.636
