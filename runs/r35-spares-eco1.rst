@@ -530,18 +530,18 @@ unchanged, and 2,999 nets routed again. ``slack`` failed only on its stale
 pending row, which is now removed: setup and hold meet the base's targets
 in every mode and corner.
 
-=========================  ===============  ===============
-figure (sign-off)          run 39 base      run 39 ECO 1
-=========================  ===============  ===============
-power at the workload      101.15 mW        101.16 mW
-setup at slow              +0.162 ns        +0.171 ns
-hold at fast               +0.061 ns        +0.053 ns
-hold at slow               +0.161 ns        +0.162 ns
-static drop                0.33%            0.33%
-wire length                5.024 m          5.052 m
-antenna violations         0                1 (net8168)
-spares used                \-               273 of 1,242, no diode
-=========================  ===============  ===============
+=========================  ===================  ===================
+figure (sign-off)          run 39 base          run 39 ECO 1
+=========================  ===================  ===================
+power at the workload      101.15 mW            101.16 mW
+setup at slow              +0.162 ns            +0.171 ns
+hold at fast               +0.061 ns            +0.053 ns
+hold at slow               +0.161 ns            +0.162 ns
+static drop                0.33%                0.33%
+wire length                5.024 m              5.052 m
+antenna violations         0                    1 (net8168)
+spares used                \-                   273 of 1,242, no diode
+=========================  ===================  ===================
 
 ECO 1's antenna check is the one target missed (pending row
 ``sfc-eco1:antenna``); two attempts have missed it, the stop on a diode out
@@ -655,20 +655,20 @@ maps-commit``, with the maps labelled run 39). ECO 1's frozen group passed
 order, outline, placement, base layers, clock tree, TopMetal1 and TopMetal2
 unchanged, and 3,033 nets routed again. Its antenna check passed.
 
-=========================  ===============  ===============
-figure (sign-off)          run 39 base      run 41 ECO 1
-=========================  ===============  ===============
-power at the workload      101.15 mW        101.16 mW
-setup at slow              +0.162 ns        +0.157 ns
-hold at fast               +0.061 ns        +0.053 ns
-static drop (1.25x, VDD)   0.413%           0.419%
-wire length                5.024 m          5.052 m
-cells, cell area           44,726, 1.0898 mm2  the same cells
-antenna violations         0                0
-spares used                \-               273 of 1,242, no diode
-nets routed again          \-               3,033
-worst load, slew (slow)    0.872, 0.763     0.872, 0.764
-=========================  ===============  ===============
+=========================  ===================  ===================
+figure (sign-off)          run 39 base          run 41 ECO 1
+=========================  ===================  ===================
+power at the workload      101.15 mW            101.16 mW
+setup at slow              +0.162 ns            +0.157 ns
+hold at fast               +0.061 ns            +0.053 ns
+static drop (1.25x, VDD)   0.413%               0.419%
+wire length                5.024 m              5.052 m
+cells, cell area           44,726, 1.0898 mm2   the same cells
+antenna violations         0                    0
+spares used                \-                   273 of 1,242, no diode
+nets routed again          \-                   3,033
+worst load, slew (slow)    0.872, 0.763         0.872, 0.764
+=========================  ===================  ===================
 
 Every own check passed on both builds (``make own-checks`` and ``make
 eco1-own-checks``): scan shift through the eight chains (41,158 bits
