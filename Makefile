@@ -132,89 +132,6 @@ views: $(BUILD)/final/sfc.gds $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc $
 views-commit: views
 	cp $(addprefix $(BUILD)/final/,$(COMMITTED_VIEWS)) views/
 
-# ECO 1
-# A metal-only change on the base's final database. Its RTL, model and bench
-# changes are patches that are applied to a copy in the build folder, so the
-# base's sources and scripts stay as they are. A patch that does not apply
-# stops the build.
-ECO1 := build/sfc_eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
-
-# The rules below stand only outside the calls that make ECO 1's views with
-# the base's rules in its folder.
-ifneq ($(BUILD),$(ECO1))
-.PHONY: eco1-src eco1-synth eco1 eco1-timing eco1-final eco1-views eco1-views-commit
-eco1-src: $(ECO1_SRC)/design.json
-eco1-synth: $(ECO1)/synth/sfc.v
-eco1: $(ECO1)/eco.odb
-eco1-final: $(ECO1)/final/sfc.gds
-
-$(ECO1)/stamps/src: design.json eco/design_copy.py $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO1_PATCHES) FORCE
-	$(stamp)
-$(ECO1)/stamps/synth: flow/synth.tcl flow/config.tcl FORCE
-	$(stamp)
-$(ECO1)/stamps/patch: eco/eco1/logic.sv eco/patch_synth.tcl flow/config.tcl FORCE
-	$(stamp)
-$(ECO1)/stamps/eco: eco/eco1/cuts.tcl eco/metal_eco.tcl eco/antenna_round.tcl eco/eco_procs.tcl flow/config.tcl FORCE
-	$(stamp)
-
-$(ECO1_SRC)/design.json: $(ECO1)/stamps/src
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 -d $(ECO1_SRC) --batch --forward --no-backup-if-mismatch -r - < $$patch \
-	    || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) eco/design_copy.py design.json $(ECO1_SRC) > $@.new && mv $@.new $@
-
-# The patched RTL, synthesised whole, is the reference of ECO 1's sign-off.
-$(ECO1)/synth/sfc.v: $(ECO1_SRC)/design.json $(ECO1)/stamps/synth
-	@mkdir -p $(ECO1)/synth $(ECO1)/logs
-	RTL_DIR=$(ECO1_SRC)/rtl BUILD=$(ECO1) $(YOSYS) -c flow/synth.tcl > $(ECO1)/logs/synth.log 2>&1 || (tail -20 $(ECO1)/logs/synth.log; exit 1)
-
-# The ECO's logic alone on the spare types
-$(ECO1)/patch/logic.v: $(ECO1)/stamps/patch
-	@mkdir -p $(ECO1)/patch $(ECO1)/logs
-	PATCH_SOURCE=eco/eco1/logic.sv PATCH_TOP=eco1_logic PATCH_NETLIST=$@ \
-	  $(YOSYS) -c eco/patch_synth.tcl > $(ECO1)/logs/patch.log 2>&1 || (tail -20 $(ECO1)/logs/patch.log; exit 1)
-
-# Bound, joined and routed on the base's final database
-$(ECO1)/eco.odb: $(BUILD)/final/sfc.gds $(ECO1)/patch/logic.v $(ECO1)/stamps/eco
-	@mkdir -p $(ECO1)/reports $(ECO1)/logs
-	rm -f $(ECO1)/eco.odb $(ECO1)/eco_round.odb $(ECO1)/eco_state.tcl $(ECO1)/logs/eco_antenna_*.log
-	BUILD=$(ECO1) BASE_DB=$(BUILD)/final/sfc.odb PATCH_NETLIST=$(ECO1)/patch/logic.v CUTS=eco/eco1/cuts.tcl ECO_NAME=eco1 \
-	  FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/metal_eco.tcl > $(ECO1)/logs/eco.log 2>&1 || (tail -20 $(ECO1)/logs/eco.log; exit 1)
-	for round in 1 2 3 4 5 final; do \
-	  log=$(ECO1)/logs/eco_antenna_$$round.log; \
-	  BUILD=$(ECO1) BASE_DB=$(BUILD)/final/sfc.odb ECO_NAME=eco1 ROUND=$$round FLOW_THREADS=$(ROUTE_THREADS) \
-	    $(OPENROAD) eco/antenna_round.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep "^eco:" $$log || true; \
-	done
-
-# ECO 1's hand-off views, made by the base's rules in its own folder. The
-# base's stages ahead of the database are taken as done, so make neither
-# looks for them there nor remakes the database, and the views follow the
-# database's own date. (Taking the database itself as done, as before,
-# left the views of an earlier ECO in place: runs 40 and 41.)
-ECO1_TAKEN := -o $(ECO1)/routed.odb -o $(ECO1)/stamps/eco
-$(ECO1)/final/sfc.gds: $(ECO1)/eco.odb $(ECO1)/synth/sfc.v
-	$(MAKE) --no-print-directory BUILD=$(ECO1) $(ECO1_TAKEN) $(ECO1)/final/sfc.gds
-
-# The base's timing targets on ECO 1's extracted layout
-eco1-timing: $(ECO1)/eco.odb
-	BUILD=$(ECO1) CUTS=eco/eco1/cuts.tcl ECO_NAME=eco1 $(OPENROAD) eco/eco_timing.tcl > $(ECO1)/logs/timing.log 2>&1 \
-	  || (tail -30 $(ECO1)/logs/timing.log; exit 1)
-	cat $(ECO1)/reports/eco1_timing.txt
-
-eco1-views: $(ECO1)/final/sfc.gds
-	$(MAKE) --no-print-directory BUILD=$(ECO1) $(ECO1_TAKEN) views
-
-eco1-views-commit: eco1-views
-	@mkdir -p views/eco1
-	cp $(addprefix $(ECO1)/final/,$(COMMITTED_VIEWS)) views/eco1/
-endif
-
 # VERIFICATION
 cases:
 	$(PYTHON) model/make_cases.py
@@ -231,17 +148,14 @@ clean:
 # CONTINUOUS INTEGRATION
 # Sign-off of lock, design, bench and mutants runs beside the flow, which goes
 # through placement; the early sign-off and the target checks then read the
-# placed database. ECO 1's patched copy follows the sign-off, with its lock,
-# design and bench groups. The last line counts the steps that passed and
-# failed.
+# placed database. The last line counts the steps that passed and failed.
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-eco1 ci-flow ci-early ci-targets
+.PHONY: ci ci-signoff ci-flow ci-early ci-targets
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@($(MAKE) --no-print-directory ci-signoff > $(CI_OUT)/signoff.log 2>&1; echo $$? > $(CI_OUT)/signoff.part; \
-	  $(MAKE) --no-print-directory ci-eco1 > $(CI_OUT)/eco1.log 2>&1; echo $$? > $(CI_OUT)/eco1.rc; \
 	  mv $(CI_OUT)/signoff.part $(CI_OUT)/signoff.rc) &
 	@$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1; echo $$? > $(CI_OUT)/flow.rc
 	@if [ "$$(cat $(CI_OUT)/flow.rc)" = 0 ]; then \
@@ -249,7 +163,7 @@ ci:
 	  $(MAKE) --no-print-directory ci-targets > $(CI_OUT)/targets.log 2>&1; echo $$? > $(CI_OUT)/targets.rc; \
 	else echo 1 > $(CI_OUT)/early.rc; echo 1 > $(CI_OUT)/targets.rc; fi
 	@while [ ! -f $(CI_OUT)/signoff.rc ]; do sleep 10; done
-	@passed=0; failed=0; for step in signoff eco1 flow early targets; do \
+	@passed=0; failed=0; for step in signoff flow early targets; do \
 	  echo "==== $$step"; tail -25 $(CI_OUT)/$$step.log; \
 	  if [ "$$(cat $(CI_OUT)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); echo "CI $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "CI $$step: FAIL"; fi; \
@@ -257,11 +171,6 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sfc.toml --only $(CI_CHECKS) --out build/signoff/ci -j 6
-
-# ECO 1's patches must apply, and its patched sources and bench pass.
-ci-eco1:
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/sfc_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j 6
 
 ci-flow:
 	$(MAKE) --no-print-directory place FLOW_THREADS=8
@@ -314,29 +223,19 @@ ir: $(BUILD)/place.odb
 # failure too, and the exit status tells whether any failed.
 SIGNOFF_OUT := build/signoff/sfc
 
-.PHONY: signoff signoff-run eco1-signoff-run own-checks eco1-own-checks check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
+.PHONY: signoff signoff-run own-checks check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
 .PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin
-# The base and ECO 1 are signed off side by side. ECO 1's own checks read its
-# folder, the base's scan chains (which the ECO keeps) and its own sign-off.
 OWN_CHECKS := check-scan-shift check-reset-x check-em check-topmetal2 check-outline check-abstract \
   check-timing-model check-netlist-gds check-mbist-fault check-pin-margin
-ECO1_SIGNOFF_OUT := build/signoff/sfc_eco1
 
-signoff: views eco1-views
+signoff: views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 own-checks eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-power-window maps
-
-eco1-own-checks:
-	status=0; \
-	$(MAKE) --no-print-directory -k BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SCAN_BUILD=$(BUILD) \
-	  $(OWN_CHECKS) maps || status=1; \
-	$(MAKE) --no-print-directory eco1-timing || status=1; \
-	exit $$status
 
 # A recording run passes SIGNOFF_FLAGS=--record, which writes the main
 # figures to runs/signoff.csv for later runs to be held to. A release run
@@ -345,12 +244,8 @@ eco1-own-checks:
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/sfc.toml -j 7 $(SIGNOFF_FLAGS)
+	signoff run signoff/sfc.toml -j 12 $(SIGNOFF_FLAGS)
 
-eco1-signoff-run:
-	signoff run signoff/sfc_eco1.toml -j 7 $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT)
-
-# The scan netlist and chains of the layout; an ECO keeps the base's.
 SCAN_BUILD = $(BUILD)
 
 check-scan-shift:

@@ -14,15 +14,17 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Shift mode bypasses the pixel reset synchroniser and opens every clock gate.
+# Shift mode bypasses the pixel reset synchroniser. scan_en stays free, so its
+# tree to every scan enable and clock gate test pin is timed with the shift
+# and capture cycles between its changes.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # FUNCTIONAL DATA ACROSS CLOCKS
-# With scan_en high every flop loads its scan input, so the functional D pins
-# capture nothing in this mode. Paths from one clock tree into another that
-# end on a D pin (the crossings of functional mode) get no hold check. Chain
-# hops between trees end on scan inputs, behind a lockup latch, and stay timed.
+# Paths from one clock tree into another that end on a D pin are the
+# crossings of functional mode, and get no hold check here. The scan test
+# pulses one clock at a time in a capture cycle, so such a path never
+# launches and captures in the same capture. Chain hops between trees end on
+# scan inputs, behind a lockup latch, and stay timed.
 foreach from {clk_px hclk tck} {
   foreach to {clk_px hclk tck} {
     if {$from eq $to} continue
@@ -37,8 +39,8 @@ set_load 0.01 [all_outputs]
 
 # SCAN PORTS
 set outside [at_mean_arrival clk_px]
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

@@ -177,7 +177,7 @@ module sfc #(
 
   logic [23:0]       set_frame_time;
   logic [15:0]       set_line_time;
-  logic [23:0]       set_thresholds;
+  logic [27:0]       set_thresholds;
   logic [4*24-1:0]   set_sustain;
   logic [4*4-1:0]    set_counts;
   logic [4*14*8-1:0] set_centers;
@@ -188,6 +188,7 @@ module sfc #(
   sfc_budget u_budget (
     .clk            (clk_px),
     .rst            (func_rst),
+    .px_rst         (px_rst),
     .scan_en        (scan_en),
     .bus_reset      (bus_reset),
     .pix_valid      (pix_valid),

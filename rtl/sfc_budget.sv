@@ -2,6 +2,7 @@
 module sfc_budget (
   input  logic                clk,
   input  logic                rst,
+  input  logic                px_rst,         // rst_px_n alone, not the MBIST hold
   input  logic                scan_en,
   input  logic                bus_reset,      // hresetn as seen in clk_px
 
@@ -15,7 +16,7 @@ module sfc_budget (
   // SETTINGS (hclk flops, stable while commit_req is high)
   input  logic [23:0]         set_frame_time,
   input  logic [15:0]         set_line_time,
-  input  logic [23:0]         set_thresholds,
+  input  logic [27:0]         set_thresholds,     // HYSTERESIS in 27:24
   input  logic [4*24-1:0]     set_sustain,
   input  logic [4*4-1:0]      set_counts,
   input  logic [4*14*8-1:0]   set_centers,
@@ -32,7 +33,7 @@ module sfc_budget (
 );
 
   localparam logic [23:0] FRAME_TIME_RESET = 24'hFF_FFFF;
-  localparam logic [23:0] THRESHOLDS_RESET = 24'hC0_8040;
+  localparam logic [27:0] THRESHOLDS_RESET = 28'h0C0_8040;
   localparam logic [15:0] COUNTS_RESET     = 16'h8ACE;
 
   typedef enum logic [3:0] {
@@ -83,7 +84,7 @@ module sfc_budget (
   logic snapshot_valid;
   logic [23:0]       snap_frame_time;
   logic [15:0]       snap_line_time;
-  logic [23:0]       snap_thresholds;
+  logic [27:0]       snap_thresholds;
   logic [4*24-1:0]   snap_sustain;
   logic [4*4-1:0]    snap_counts;
   logic [4*14*8-1:0] snap_centers;
@@ -105,9 +106,10 @@ module sfc_budget (
   end
 
   // The snapshot returns to the register reset values only when both domains
-  // are in reset together; a reset of either alone keeps it.
+  // are in reset together. A reset of either alone keeps it, and so does the
+  // MBIST hold, which is part of rst but not of px_rst.
   always_ff @(posedge clk) begin
-    if (rst && bus_reset) begin
+    if (px_rst && bus_reset) begin
       snapshot_valid <= 1'b0;
     end else if (take) begin
       snapshot_valid <= 1'b1;
@@ -117,7 +119,7 @@ module sfc_budget (
   // SETTINGS IN USE
   logic [23:0] frame_time_used;
   logic [15:0] line_time_used;
-  logic [23:0] thresholds_used;
+  logic [27:0] thresholds_used;
   logic [1:0]  band;
   logic [23:0] sustain_used;
   logic [1:0]  page_index;
@@ -182,6 +184,8 @@ module sfc_budget (
   logic [28:0] addend;
   logic [3:0]  count_bits;
   logic [3:0]  page_count;
+  logic [2:0]  threshold_counted;   // counted at the last decision
+  logic [2:0]  threshold_reached;
   logic        fits;
   logic        fit_found;
   logic [1:0]  fit_page;
@@ -192,6 +196,20 @@ module sfc_budget (
 
   assign trial = {1'b0, remainder} - {2'd0, divisor};
   assign fits = need[29:24] == '0 && need[23:0] <= frame_time_used;
+
+  // BAND HYSTERESIS
+  // HYSTERESIS reads 0 until the first snapshot, because the snapshot flops
+  // have no reset.
+  logic [3:0] hysteresis;
+  logic [8:0] apl_raised;
+
+  assign hysteresis = thresholds_used[27:24];
+  assign apl_raised = {1'b0, apl} + {5'd0, hysteresis};
+
+  for (genvar k = 0; k < 3; k++) begin : g_threshold
+    assign threshold_reached[k] = apl >= thresholds_used[8*k +: 8]
+                                  || (threshold_counted[k] && apl_raised >= {1'b0, thresholds_used[8*k +: 8]});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,6 +222,7 @@ module sfc_budget (
       cfg_valid <= 1'b0;
       cfg_word <= '0;
       page_index <= '0;
+      threshold_counted <= '0;
     end else begin
       cfg_valid <= 1'b0;
       if (frame_start) begin
@@ -278,9 +297,10 @@ module sfc_budget (
         end
 
         STATE_BAND: begin
-          band <= 2'(apl >= thresholds_used[7:0])
-                + 2'(apl >= thresholds_used[15:8])
-                + 2'(apl >= thresholds_used[23:16]);
+          band <= 2'(threshold_reached[0])
+                + 2'(threshold_reached[1])
+                + 2'(threshold_reached[2]);
+          threshold_counted <= threshold_reached;
           page_index <= '0;
           fit_found <= 1'b0;
           state <= STATE_FIT_LOAD;

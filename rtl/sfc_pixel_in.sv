@@ -86,6 +86,9 @@ module sfc_pixel_in (
   logic        push;
   logic [1:0]  occupied;
   logic [1:0]  occupied_next;
+  logic [9:0]  column_next;
+  logic [10:0] counted;
+  logic        line_full;
   logic        want_pixels;
 
   // PIN REGISTERS
@@ -183,10 +186,9 @@ module sfc_pixel_in (
   end
 
   // SKID SLOTS
-  // Ready is a flop driven from counted pixels, so it falls one cycle late
-  // and pixels can arrive after the last pixel of a line. Pixels wait only
-  // where ready has already been dropped, which bounds the waiting pixels to
-  // two.
+  // Outside a frame ready is decided a cycle ahead, so when vec_synced rises
+  // a px_sof pixel and the one after it can arrive before the frame is armed.
+  // They wait here.
   assign occupied      = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign pop           = consume && slot_valid[0];
   assign push          = arrived && !(consume && !slot_valid[0]);
@@ -227,11 +229,20 @@ module sfc_pixel_in (
   assign want_pixels = (frame_open_next && line_open_next)
                        || (!frame_open_next && (armed_next || (!vec_synced && budget_ready)));
 
+  // Ready falls in the cycle after the transfer that completes a line, so
+  // the pixels behind the pin registers and the one at the pin in this
+  // cycle are counted with the line. px_valid goes straight from its pin
+  // into this decision.
+  assign column_next = start_take ? 10'd1 : column + {9'd0, line_take};
+  assign counted     = {1'b0, column_next} + {9'd0, occupied_next};
+  assign line_full   = frame_open_next && line_open_next
+                       && (counted[10] || (counted[9:0] == LAST_X && px_valid && px_ready));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       px_ready <= 1'b0;
     end else begin
-      px_ready <= want_pixels;
+      px_ready <= want_pixels && !line_full;
     end
   end
 

@@ -40,7 +40,7 @@ module sfc_regs (
   // SETTINGS
   output logic [23:0]         set_frame_time,
   output logic [15:0]         set_line_time,
-  output logic [23:0]         set_thresholds,
+  output logic [27:0]         set_thresholds,     // HYSTERESIS in 27:24
   output logic [4*24-1:0]     set_sustain,
   output logic [4*4-1:0]      set_counts,
   output logic [4*14*8-1:0]   set_centers,
@@ -50,7 +50,7 @@ module sfc_regs (
 
   localparam logic [31:0] ID_VALUE         = 32'h5346_4301;
   localparam logic [23:0] FRAME_TIME_RESET = 24'hFF_FFFF;
-  localparam logic [23:0] THRESHOLDS_RESET = 24'hC0_8040;
+  localparam logic [27:0] THRESHOLDS_RESET = 28'h0C0_8040;
   localparam logic [15:0] COUNTS_RESET     = 16'h8ACE;   // 8, 10, 12, 14 from page 3 down
 
   localparam logic [4:0] WORD_ID         = 5'd0;
@@ -387,7 +387,7 @@ module sfc_regs (
     if (!settings_reset_n) begin
       set_thresholds <= THRESHOLDS_RESET;
     end else begin
-      set_thresholds <= ahb_hwdata[23:0];
+      set_thresholds <= ahb_hwdata[27:0];
     end
   end
 
@@ -463,7 +463,7 @@ module sfc_regs (
         WORD_STATUS:     read_data = {27'd0, fifo_empty, mbist_hold_sync, pixel_reset, tables_invalid, commit_pending};
         WORD_FRAME_TIME: read_data = {8'd0, set_frame_time};
         WORD_LINE_TIME:  read_data = {16'd0, set_line_time};
-        WORD_THRESHOLDS: read_data = {8'd0, set_thresholds};
+        WORD_THRESHOLDS: read_data = {4'd0, set_thresholds};
         WORD_COUNTS:     read_data = {4'd0, set_counts[15:12], 4'd0, set_counts[11:8],
                                       4'd0, set_counts[7:4], 4'd0, set_counts[3:0]};
         5'd8, 5'd9, 5'd10, 5'd11: read_data = {8'd0, set_sustain[phase_word[1:0]*24 +: 24]};

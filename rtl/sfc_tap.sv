@@ -46,6 +46,8 @@ module sfc_tap (
   logic        busy_sync;
   logic        done_sync;
   logic [13:0] fail_sync;
+  logic [15:0] status_last;
+  logic [15:0] status_held;
 
   // STATUS SYNCHRONISERS
   sfc_sync #(
@@ -56,6 +58,21 @@ module sfc_tap (
     .d     ({mbist_fail, mbist_done, mbist_busy}),
     .q     ({fail_sync, done_sync, busy_sync})
   );
+
+  // The status bits change together in clk_px but resolve one by one here,
+  // so a mix of old and new bits can last one tck cycle. Capture-DR reads
+  // only a word that two successive samples agree on.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_last <= '0;
+      status_held <= '0;
+    end else begin
+      status_last <= {fail_sync, done_sync, busy_sync};
+      if ({fail_sync, done_sync, busy_sync} == status_last) begin
+        status_held <= status_last;
+      end
+    end
+  end
 
   // CONTROLLER
   always_comb begin
@@ -115,7 +132,7 @@ module sfc_tap (
       case (ir)
         IR_IDCODE:       dr_shift <= IDCODE;
         IR_MBIST_CTRL:   dr_shift <= 32'd0;
-        IR_MBIST_STATUS: dr_shift <= {16'd0, fail_sync, done_sync, busy_sync};
+        IR_MBIST_STATUS: dr_shift <= {16'd0, status_held};
         default:         dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
