@@ -146,16 +146,17 @@ clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# Sign-off of lock, design, bench and mutants runs beside the flow, which goes
-# through placement; the early sign-off and the target checks then read the
-# placed database. The last line counts the steps that passed and failed.
+# Sign-off of lock, design, bench and mutants, then the extra benches on the
+# RTL, run beside the flow, which goes through placement; the early sign-off
+# and the target checks then read the placed database. The last line counts the steps that passed and failed.
 CI_OUT := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-targets
+.PHONY: ci ci-signoff ci-extra ci-flow ci-early ci-targets
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@($(MAKE) --no-print-directory ci-signoff > $(CI_OUT)/signoff.log 2>&1; echo $$? > $(CI_OUT)/signoff.part; \
+	  $(MAKE) --no-print-directory ci-extra > $(CI_OUT)/extra.log 2>&1; echo $$? > $(CI_OUT)/extra.rc; \
 	  mv $(CI_OUT)/signoff.part $(CI_OUT)/signoff.rc) &
 	@$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1; echo $$? > $(CI_OUT)/flow.rc
 	@if [ "$$(cat $(CI_OUT)/flow.rc)" = 0 ]; then \
@@ -163,7 +164,7 @@ ci:
 	  $(MAKE) --no-print-directory ci-targets > $(CI_OUT)/targets.log 2>&1; echo $$? > $(CI_OUT)/targets.rc; \
 	else echo 1 > $(CI_OUT)/early.rc; echo 1 > $(CI_OUT)/targets.rc; fi
 	@while [ ! -f $(CI_OUT)/signoff.rc ]; do sleep 10; done
-	@passed=0; failed=0; for step in signoff flow early targets; do \
+	@passed=0; failed=0; for step in signoff extra flow early targets; do \
 	  echo "==== $$step"; tail -25 $(CI_OUT)/$$step.log; \
 	  if [ "$$(cat $(CI_OUT)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); echo "CI $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "CI $$step: FAIL"; fi; \
@@ -171,6 +172,11 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sfc.toml --only $(CI_CHECKS) --out build/signoff/ci -j 6
+
+# The extra benches and the status bench on the RTL; the final netlist's
+# runs are an own check of make signoff.
+ci-extra:
+	$(PYTHON) checks/extra_benches.py --rtl-only --work build/ci-extra
 
 ci-flow:
 	$(MAKE) --no-print-directory place FLOW_THREADS=8
@@ -224,9 +230,9 @@ ir: $(BUILD)/place.odb
 SIGNOFF_OUT := build/signoff/sfc
 
 .PHONY: signoff signoff-run own-checks check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
-.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin
+.PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin check-extra-benches
 OWN_CHECKS := check-scan-shift check-reset-x check-em check-topmetal2 check-outline check-abstract \
-  check-timing-model check-netlist-gds check-mbist-fault check-pin-margin
+  check-timing-model check-netlist-gds check-mbist-fault check-pin-margin check-extra-benches
 
 signoff: views
 	status=0; \
@@ -275,6 +281,9 @@ check-netlist-gds:
 check-mbist-fault:
 	$(PYTHON) checks/mbist_fault.py $(BUILD)/final/sfc.v
 
+check-extra-benches:
+	$(PYTHON) checks/extra_benches.py $(BUILD)/final/sfc.v
+
 check-power-window:
 	$(PYTHON) checks/power_window.py
 
@@ -322,6 +331,9 @@ checks-bad:
 	$(PYTHON) tests/cases/checks/stuck_fail_bit.py $(BUILD)/final/sfc.v $(BUILD)/checks/stuck_fail_bit.v > $(BUILD)/checks/stuck_fail_bit.txt
 	! $(PYTHON) checks/mbist_fault.py $(BUILD)/checks/stuck_fail_bit.v --work $(BUILD)/checks/mbist_fault_bad > $(BUILD)/checks/stuck_fail_bit.log
 	$(call expect_all,stuck_fail_bit)
+	$(PYTHON) tests/cases/checks/stuck_hysteresis_bit.py $(BUILD)/final/sfc.v $(BUILD)/checks/stuck_hysteresis_bit.v > $(BUILD)/checks/stuck_hysteresis_bit.txt
+	! $(PYTHON) checks/extra_benches.py $(BUILD)/checks/stuck_hysteresis_bit.v --work $(BUILD)/checks/extra_benches_bad > $(BUILD)/checks/stuck_hysteresis_bit.log
+	$(call expect_all,stuck_hysteresis_bit)
 	$(PYTHON) tests/cases/checks/shift_power_window.py signoff/sfc_common.toml $(BUILD)/checks/shifted_window.toml > $(BUILD)/checks/shifted_window.txt
 	! $(PYTHON) checks/power_window.py $(BUILD)/checks/shifted_window.toml --work $(BUILD)/checks/power_window_bad > $(BUILD)/checks/shifted_window.log
 	$(call expect_all,shifted_window)

@@ -56,9 +56,9 @@ foreach file $constraints {
 }
 set_propagated_clock [all_clocks]
 
-# Every mode holds scan_en by case analysis, which would leave its tree of
-# about 2,000 buffers out of the capacitance check in all of them. It is
-# freed here as in the flow, since it switches on the tester.
+# The functional mode holds scan_en by case analysis, which would leave its
+# tree of about 2,000 buffers out of the capacitance check. It is freed here
+# as in the flow and in shift mode, since it switches on the tester.
 if {[get_ports -quiet scan_en] ne ""} {
   unset_case_analysis [get_ports scan_en]
 }

@@ -38,6 +38,16 @@ reviewer ran no flow stage, timing analysis or simulation. R7-10 is a fault
 of the spare plan that the ECO 1 trials on run 35 found, and R7-11 one that
 ECO 1 on runs 37 and 39 found.
 
+Release 1.4 folds ECO 1 into the RTL and mends four faults of release 1.3:
+``px_ready`` falling one cycle after a line's last transfer, the settings
+snapshot cleared by ``hresetn`` during an MBIST test, the MBIST status read
+as a mix of old and new bits, and a scan enable that no sign-off mode timed.
+A reviewer who had no part in the repairs worked them through, simulated
+``sfc_pixel_in`` alone over about 4,000 lines with gaps, short and long
+frames and resets, the snapshot under every order of the two resets and a
+test, and each change of the MBIST status, and timed the placed database of
+run 43 with ideal clocks, and reported R8-1 to R8-4.
+
 Bench runs are named by their ``+test=`` value in ``tb/sfc_tb.sv``. A run
 that sends frames compares each port word and ``cfg_word`` with the reference
 model, and in every run the receiver fails on a fifth word after a fall of
@@ -650,3 +660,49 @@ are kept with the runs.
      - The ECO configuration's antenna check, which failed on run 39's
        ECO 1 layout on ``net8168`` alone and passes on run 41's (eight
        base wires given back, 8, 3, 1 and 0 nets in violation by round).
+   * - R8-1 Shift mode's hold exception rests on an unstated capture rule
+     - With ``scan_en`` free in shift mode, paths from one clock tree into
+       another that end on a functional D pin keep no hold check, because
+       the scan test is to pulse one clock in a capture cycle. If a test
+       program pulses the three clocks together, as the shift does, 678
+       ``hclk`` to ``clk_px`` endpoints (the snapshot registers, -0.91 ns)
+       and two ``tck`` to ``clk_px`` synchroniser stages (-1.58 ns) miss hold
+       at slow on run 43's placement.
+     - serious
+     - The interface description (section Clocks and resets, scan) and the
+       integration notes (Scan, Left to the chip) state it as a rule of the
+       test program: exactly one of ``clk_px``, ``hclk`` and ``tck`` pulses
+       in a capture cycle. Repairing some 680 endpoints by up to 1.6 ns of
+       hold for a capture that the rule excludes was not taken.
+     - Shift mode's exceptions in the sign-off's timing groups.
+   * - R8-2 Resets close together clear the snapshot
+     - ``hresetn`` released, then ``rst_px_n`` asserted 1 to 10 ns later:
+       the pins are never low together, but the synchronised resets
+       overlap in ``clk_px`` and the snapshot returns to its reset values
+       (up to about 25 ns in this order, about one ``clk_px`` cycle in the
+       other).
+     - minor
+     - No RTL change. The interface description (Settings and commit)
+       gives the window of one ``hclk`` cycle plus three ``clk_px``
+       cycles in which the snapshot may be kept or reset.
+     - The snapshot run of ``tb/sfc_repairs_tb.sv``, which holds the two
+       resets apart by more than the window.
+   * - R8-3 The locked bench does not fail on the two interface faults
+     - ``tb/sfc_tb.sv`` excuses a ``px_ready`` that falls once after a
+       transfer made before its line is admitted, which is release 1.3's
+       fault, and no bench case asserts ``hresetn`` during an MBIST test.
+       All locked runs pass on release 1.3's RTL.
+     - minor
+     - The locked bench stays as it is. A bench of its own,
+       ``tb/sfc_repairs_tb.sv``, fails on release 1.3's RTL on both.
+     - Runs admission and snapshot of ``tb/sfc_repairs_tb.sv``, in the
+       sign-off's bench, coverage and mutant groups and on the final
+       netlist (``make check-extra-benches``).
+   * - R8-4 px_valid is no longer only registered at its pin
+     - ``px_valid`` reaches the ``px_ready`` register through two buffers
+       and six gate levels (1.75 ns from the pin on the placement), which
+       the interface description's sentence on pin registers did not list.
+     - minor
+     - The sentence lists it. The path keeps +2.06 ns of setup at slow on
+       the placement estimate within the 3.75 ns input budget.
+     - The sign-off's setup and port budget checks.

@@ -9,10 +9,15 @@ BIST. This note gives what is seen at those ports. The function behind them and
 the numbers that go with it are in the specification, which we cite by section.
 
 Every data and handshake port is registered at its pin, behind one buffer
-that the layout puts at the pin. The exceptions are the AHB slave, whose
-inputs pass one level of decode before their register, and ``px_ready`` and
-``mv_ready``, which pass one gate that masks them during a pixel reset. The
-clock pins feed their trees directly, and the reset and scan control pins
+that the layout puts at the pin. The exceptions are these:
+
+- The AHB slave's inputs pass one level of decode before their register.
+- ``px_ready`` and ``mv_ready`` are registers that pass one gate, which masks
+  them during a pixel reset.
+- ``px_valid`` also feeds the ``px_ready`` register through the ready logic,
+  besides its own pin register, within the same input budget.
+
+The clock pins feed their trees directly, and the reset and scan control pins
 reach their synchronisers and buffer trees through a buffer.
 
 Clocks and resets
@@ -96,7 +101,10 @@ scan_out    out    8      shift   chain outputs
 ==========  =====  =====  ======  ============================================
 
 In shift mode the tester drives ``clk_px``, ``hclk`` and ``tck`` from one
-20 MHz source. ``scan_mode`` and ``scan_en`` are held low in functional use.
+20 MHz source. In a capture cycle, with ``scan_en`` low, exactly one of the
+three clocks pulses, because paths from one clock tree into another are not
+timed for hold in capture. ``scan_mode`` and ``scan_en`` are held low in
+functional use.
 
 Pixel input
 -----------
@@ -108,9 +116,12 @@ requires the data to be held.
 
 ``px_ready`` is admitted by line. It rises for a line only when the block can
 take all 1024 pixels of it, and then stays high until the line is complete, so
-a line is never interrupted by the block. The conditions for admission are in
-the specification, section Flow control, and the minimum horizontal and
-vertical blanking that give a stall-free source are in its section Blanking.
+a line is never interrupted by the block. It falls in the cycle right after
+the transfer of the line's 1024th pixel and rises again when the next line is
+admitted. A ``px_sof`` pixel is never transferred before the previous frame's
+flush and budget decision are done. The conditions for admission are in the
+specification, section Flow control, and the minimum horizontal and vertical
+blanking that give a stall-free source are in its section Blanking.
 The meaning of the markers, and which pixels are discarded, follow the
 specification, section Picture geometry. A frame ends at the line with
 ``px_eof`` or after 768 lines, whichever comes first.
@@ -155,10 +166,10 @@ count (specification, section Frame budget). One cycle after the decision,
 ``cfg_valid`` is high for exactly one cycle, and ``cfg_word`` carries the
 fields given there. ``cfg_word`` holds its value until the next ``cfg_valid``.
 
-The decision comes at most 200 ``clk_px`` cycles after the frame's last pixel
-has entered the budget controller, well inside the vertical blanking. The
-frame number restarts at 0 after ``rst_px_n`` and after an MBIST test, and
-``cfg_word`` reads 0 until the first frame after such a reset has ended.
+The decision comes at most 200 ``clk_px`` cycles after the transfer of the
+frame's last pixel, well inside the vertical blanking. The frame number
+restarts at 0 after ``rst_px_n`` and after an MBIST test, and ``cfg_word``
+reads 0 until the first frame after such a reset has ended.
 
 AHB-Lite slave
 --------------
@@ -181,13 +192,14 @@ any rule below broken                      ERROR
 =========================================  ==========================================
 
 An ERROR is the usual two-cycle response: ``ahb_hreadyout`` low and
-``ahb_hresp`` high in the first cycle, both high in the second. Nothing is
-written by a transfer that gets ERROR. The rules are:
+``ahb_hresp`` high in the first cycle, both high in the second. No wait state
+comes before it, except for a table write that has waited on a full FIFO.
+Nothing is written by a transfer that gets ERROR. The rules are:
 
 - ``ahb_hsize`` must be 2 at every address.
-- A write to the settings set (0x010 to 0x07C) is refused while
-  COMMIT_PENDING is high, and also in the address phase that follows a COMMIT
-  write directly.
+- A write to the settings set (0x010 to 0x02C and 0x040 to 0x07C) is
+  refused while COMMIT_PENDING is high, and also in the address phase that
+  follows a COMMIT write directly.
 - A table write is refused while PIXEL_RESET is high. A table write already
   waiting on a full FIFO is refused when PIXEL_RESET rises, so the bus never
   waits on a pixel domain that is held in reset.
@@ -211,7 +223,7 @@ addr    name        access  reset        contents
 0x014   LINE_TIME   RW      0            15:0 addressing time of one line of one
                                          subfield, ``clk_px`` cycles
 0x018   THRESHOLDS  RW      0xC08040     T1 in 7:0, T2 in 15:8, T3 in 23:16,
-                                         HYSTERESIS in 27:24 (ECO 1)
+                                         HYSTERESIS in 27:24
 0x01C   COUNTS      RW      0x080A0C0E   subfield count of page 0 in 3:0,
                                          page 1 in 11:8, page 2 in 19:16,
                                          page 3 in 27:24
@@ -226,8 +238,7 @@ to
 
 HYSTERESIS is the band hysteresis in APL levels, 0 to 15 (specification,
 section Frame budget). It belongs to the settings set, so a commit snapshots
-it with the thresholds. The base layout of release 1.3 reads bits 27:24 as 0
-and ignores writes to them. ECO 1 implements the field.
+it with the thresholds.
 
 CENTERS holds the 14 temporal centres of each page (specification, section
 Displacements). Word k of page p is at 0x040 + 16p + 4k and holds centre s = 4k
@@ -248,7 +259,9 @@ bit     name             access  reset  meaning
 4       FIFO_EMPTY       RO      1      every accepted table write has been taken
 ======  ===============  ======  =====  ====================================================
 
-The state bits of STATUS are seen through synchronisers in ``hclk``:
+The state bits of STATUS are seen through synchronisers in ``hclk``. Each
+delay counts ``hclk`` edges up to the edge that ends a STATUS read's first
+data-phase cycle.
 
 - COMMIT_PENDING rises in the cycle after the COMMIT write's data phase. It
   falls two to three ``hclk`` cycles after the pixel domain has dropped its
@@ -259,7 +272,9 @@ The state bits of STATUS are seen through synchronisers in ``hclk``:
   MBIST_ACTIVE with one more cycle.
 - MBIST_ACTIVE follows the MBIST engine's hold of the pixel domain with two to
   three ``hclk`` cycles of delay. The engine holds it during a test, during a
-  pixel reset, and during the exit sequence that ends either.
+  pixel reset, and during the exit sequence that ends either. During a pixel
+  reset the hold lasts from the third ``clk_px`` edge after ``rst_px_n`` falls
+  to the fifth edge after it rises.
 - TABLES_INVALID is set while the engine reports a test as busy, seen through
   a synchroniser in ``hclk``, and stays set until it is cleared. Writing 1 to
   bit 1 clears it only while MBIST_ACTIVE reads 0. A clear written during a
@@ -284,9 +299,12 @@ transferred is granted before that frame is admitted, and that frame uses
 page 0 of the new set.
 
 Until the first commit after power-on, the snapshot holds the register reset
-values. The snapshot returns to the reset values only when ``rst_px_n`` and
-``hresetn`` are asserted at the same time. A reset of either domain alone keeps
-it.
+values. It returns to the reset values only when ``rst_px_n`` and ``hresetn``
+are low at the same time, and the MBIST hold of the pixel logic does not
+count as a pixel reset for this. Where the two overlap, or miss each other, by
+less than one ``hclk`` cycle plus three ``clk_px`` cycles, the snapshot may be
+kept or reset. A reset of ``hresetn`` alone, also during an MBIST test or its
+exit, keeps it, and so does a reset of ``rst_px_n`` alone.
 
 Table windows
 -------------
@@ -316,8 +334,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 IR      name          DR     contents
 ======  ============  =====  ==================================================
 0001    IDCODE        32     0x10535001
-1000    MBIST_CTRL    2      bit 0 start, bit 1 abort; captures 00; acts at
-                             Update-DR
+1000    MBIST_CTRL    2      bit 0 start, bit 1 abort; 11 acts as 10;
+                             captures 00; acts at Update-DR
 1001    MBIST_STATUS  16     bit 0 busy, bit 1 done, bits 15:2 fail[13:0]
 1111    BYPASS        1      0; every other code also selects BYPASS
 ======  ============  =====  ==================================================
@@ -325,13 +343,18 @@ IR      name          DR     contents
 Fail bit i of MBIST_STATUS belongs to one macro: 0 TABLE_R, 1 TABLE_G,
 2 TABLE_B, 3 ERRORS, 4 to 7 LINE0 to LINE3, 8 to 11 PLANE0 to PLANE3,
 12 VECTORS0 and 13 VECTORS1. Done is set when a test completes and is cleared
-when the next one starts, and the fail bits are cleared at the start too.
+when the next one starts, and the fail bits are cleared at the start too. A
+pixel reset clears done and the fail bits.
 
 A test runs March C- on all 14 macros (specification, section Memory BIST) and
 takes about 5,200 ``clk_px`` cycles. It is started by shifting 01 into
 MBIST_CTRL and stopped early by shifting 10. Its status is read through
-MBIST_STATUS, which reaches ``tck`` through synchronisers, so busy can read 0
-for a few ``tck`` cycles after the start.
+MBIST_STATUS. The TAP synchronises busy, done and the 14 fail bits into
+``tck``, and Capture-DR of MBIST_STATUS takes a word only after two
+successive ``tck`` samples of the synchroniser agree. A read therefore shows
+the state before or after a change, never a mix of the two (busy 0 and done
+0 after a completed test, for example). Busy can read 0 for a few ``tck``
+cycles after the start.
 
 Update-DR of MBIST_CTRL sends the start or abort to the engine as a request
 that lasts exactly 8 ``tck`` cycles, whatever busy shows. ``tck`` must keep
@@ -394,7 +417,7 @@ testbench must accept either.
    * - commit and the first frame after ``rst_px_n`` or an MBIST test
      - A commit that reaches the pixel domain before the first frame's
        ``px_sof`` is transferred is granted before that frame is admitted. One
-       that becomes pending within a few ``clk_px`` cycles of that transfer
+       that becomes pending in the two ``clk_px`` cycles before that transfer
        may be granted then or at the end of the first frame (order free), and
        a later one at the end of the first frame.
    * - W1C of TABLES_INVALID and an MBIST test
@@ -420,9 +443,12 @@ testbench must accept either.
        dropped without a response, and the FIFO empties on both sides. The
        mapper may still take the entries it reaches in the three ``clk_px``
        cycles in which the reset is synchronised. A pending commit is dropped.
-       If the pixel domain was just copying it, it copies the whole set, never
-       a part. The pixel domain keeps its snapshot and goes on. The first
-       address phase may come at the first ``hclk`` edge after the release.
+       A commit pending when a frame's ``px_eof`` pixel is transferred may be
+       granted or dropped if ``hresetn`` falls within two ``clk_px`` cycles
+       after that transfer, and is granted if it falls later. If the pixel
+       domain was just copying it, it copies the whole set, never a part. The
+       pixel domain keeps its snapshot and goes on. The first address phase
+       may come at the first ``hclk`` edge after the release.
    * - ``rst_px_n`` alone
      - As in the specification, section Resets of one domain alone. At the
        bus, table writes get ERROR, queued ones wait, a pending commit stays
@@ -432,4 +458,5 @@ testbench must accept either.
        the MBIST status clears. A running test goes on and its result can be
        read once the status has been synchronised again.
    * - ``rst_px_n`` and ``hresetn`` together
-     - Both domains restart from their reset values, including the snapshot.
+     - Both domains restart from their reset values, including the snapshot
+       (section Settings and commit).

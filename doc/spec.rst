@@ -266,10 +266,9 @@ the frame ends it computes
 The controller keeps one bit per threshold that records whether it counted at
 the last decision, since the thresholds may be in any order and the band alone
 does not say which of them counted. The three bits clear with the pixel-domain
-reset, and so with an MBIST test. With HYSTERESIS at 0 the band is the number
-of thresholds that ``apl`` reaches, as in release 1.2. HYSTERESIS is
-implemented by ECO 1 (section Spare cells and ECO 1). The base layout reads it
-as 0 and decides the band without it.
+reset, and so with an MBIST test. HYSTERESIS is the settings field in bits
+27:24 of THRESHOLDS (interface description, section Register map). With
+HYSTERESIS at 0 the band is the number of thresholds that ``apl`` reaches.
 
 The quotient is taken by a sequential divider, and the whole decision is
 ready well within the vertical blanking. The next frame takes the fitting page
@@ -298,9 +297,10 @@ Frame numbers count frames ended since ``rst_px_n``, from 0. ``cfg_word``
 holds its value until the next ``cfg_valid``.
 
 After a pixel-domain reset the first frame uses page 0 of the settings as they
-were last snapshotted (the reset values after ``hresetn``). A commit that is
-pending when that frame's ``px_sof`` is accepted is taken first, so software
-can load tables and settings, commit, and then start the video.
+were last snapshotted (the register reset values before the first commit and
+after a reset of both domains together). A commit that is pending when that
+frame's ``px_sof`` is accepted is taken first, so software can load tables
+and settings, commit, and then start the video.
 
 Clocks and resets
 -----------------
@@ -313,7 +313,9 @@ hclk        16.667 ns   bus        AHB-Lite slave, registers, FIFO write side
 tck         50 ns       test       IEEE 1149.1 TAP
 ==========  ==========  =========  ============================================
 
-The three clocks are asynchronous to each other.
+The three clocks are asynchronous to each other. ``clk_px`` runs at its
+period above; ``hclk`` and ``tck`` may also run slower, down to a quarter of
+the frequencies above.
 
 - ``rst_px_n`` is synchronised into ``clk_px`` on both edges of the reset, and
   the pixel domain uses the result as a synchronous reset. No macro input can
@@ -348,10 +350,11 @@ rst_px_n      The pixel pipeline, line buffers' state, vectors, plane writer,
               budget and MBIST engine stop and clear. ``px_ready``,
               ``mv_ready`` and ``pw_valid`` are low. Table contents are kept.
               Queued table writes wait in the FIFO and drain after the reset.
-              A pending commit stays pending and is taken when the first
-              frame after the reset is admitted. A running MBIST test is
-              aborted through its exit sequence. New table writes get ERROR
-              while the reset lasts.
+              A pending commit stays pending and is granted once the reset
+              is over; until the first frame after it is admitted, a new
+              commit is granted as soon as the pixel domain sees it. A
+              running MBIST test is aborted through its exit sequence. New
+              table writes get ERROR while the reset lasts.
               After the reset the pixel input discards pixels until the vector
               unit has accepted an ``mv_sof``, and then starts at the next
               ``px_sof``. The vector unit discards vectors until ``mv_sof``.
@@ -402,25 +405,26 @@ next flip-flop takes its bit half a cycle later with no latch. In shift mode
 the tester drives ``clk_px``, ``hclk`` and ``tck`` from one 20 MHz source.
 Clock gates take ``scan_en`` on their test enable.
 
-The three trees then time against one another. With ``scan_en`` high every
-flip-flop loads its scan input, so a functional D pin captures nothing in
-shift mode, and the shift constraints drop the hold check on paths from one
-tree into another that end on a D pin. These are the functional crossings
-(about 660 pins in run 18). Chain hops between trees end on scan inputs
-and keep their hold check.
+The three trees then time against one another. The shift constraints leave
+``scan_en`` free, so its tree to every flip-flop's scan enable and every
+clock gate's test enable is timed like any other input, for the shift and
+the capture cycles. Paths from one tree into another that end on a
+functional D pin have no hold check in shift mode, because the scan test
+pulses one clock at a time in each capture cycle. These are the functional
+crossings (about 660 pins in run 18). Chain hops between trees end on scan
+inputs and keep their hold check.
 
-Spare cells and ECO 1
----------------------
+Spare cells
+-----------
 
-Release 1.3 puts spare cells into the base layout, so that a later change of
-function can be made in the routing layers alone, and makes one such change,
-ECO 1 (the band hysteresis of section Frame budget), on that base.
+The layout holds groups of spare cells, so that a later change of function
+can be made in the routing layers alone (a metal-only ECO). The cells are
+placed, tied off and in the scan chains, and only their connections change.
 
 Spare groups
 ~~~~~~~~~~~~
 
-A spare group is 23 cells of one fixed mix, chosen from what ECO 1 needs when
-its logic is synthesised alone onto these types (below):
+A spare group is 23 cells of one fixed mix:
 
 ==================  =====  =========================================
 cell                count  use
@@ -448,10 +452,8 @@ of 30 um pitch round the middle of the unit's flip-flops, and 3 in the TAP
 and MBIST controller (the collars left out) and 3 in the plane writer's
 control (its data registers left out), each spread over the box that holds
 the middle 80% of the unit's flip-flops in x and in y. The budget controller
-and the registers are packed because an ECO's logic there is deep: ECO 1's
-first band logic was 15 drive-1 gates from ``apl`` to the band register, which
-with the groups 90 um and more apart missed setup at slow by 5 to 8 ns in
-wire alone (trials on run 35's layout). Each group's
+and the registers are packed because a change there is likely to be deep
+logic of drive-1 gates, which cannot afford long wires. Each group's
 cells are placed at its point and legalised with the rest of the design, and
 then fixed. From tie sharing on, the spare logic is kept out of sizing,
 buffering and removal (dont_touch). The spare flip-flops stay free of that
@@ -464,67 +466,32 @@ The flip-flop's data and reset inputs are tied (data low, reset inactive), its
 clock pin is on its own domain's ungated clock (``hclk`` for the groups in the
 registers, ``clk_px`` for all others), and the scan stitching takes it into
 the eight chains like any other flip-flop, so the chains stay balanced to
-within one flip-flop with the spares counted. An ECO then changes only the
-data and reset connections of a spare flip-flop and needs neither a new clock
-sink nor a new chain link. The buffer's input is tied low. The diode has no
-connection until an ECO joins it to a net.
+within one flip-flop with the spares counted. A metal-only change then
+alters only the data and reset connections of a spare flip-flop and needs
+neither a new clock sink nor a new chain link. The buffer's input is tied
+low. The diode has no connection until a change joins it to a net.
 
-The groups were sized for the first synthesis of ECO 1's logic onto the spare
-types, which took 48 NAND2, 34 NOR2, 46 A21OI, 52 O21AI, 39 inverters, 10
-XNOR2 and 3 XOR2 cells, about 10 buffers to keep its nets within the fanout
-limit of 8, and 7 ``clk_px`` and 4 ``hclk`` flip-flops. The base must hold at
-least twice each of these within reach of the budget controller and the
+The mix and the number of groups are sized from a synthesis of the band
+hysteresis logic (section Frame budget) alone onto the spare types, which
+took 48 NAND2, 34 NOR2, 46 A21OI, 52 O21AI, 39 inverters, 10 XNOR2 and 3
+XOR2 cells, about 10 buffers to keep its nets within the fanout limit of 8,
+and 7 ``clk_px`` and 4 ``hclk`` flip-flops. The layout must hold at least
+twice each of these within reach of the budget controller and the
 registers, which we take as 250 um from the boxes of their flip-flops, with
-the flip-flops counted in their own clock domain. The placement stage counts
-them and stops when any type falls short, and lists the groups and the counts
-in ``reports/spares.txt``. The ECO stage counts the free spares in the same
-way against what the final patch takes, and stops below twice that.
+the flip-flops counted in their own clock domain. The placement stage counts them and stops when any type falls short,
+and lists the groups and the counts in ``reports/spares.txt``.
 
-Spare flip-flops are clocked in every cycle, so they cost clock power. In
-run 35's sign-off the spare cells drew 0.242 mW of the 101.21 mW at the
-workload, nearly all of it in the 54 flip-flops, leaving out the clock tree
-buffers that reach them (section Power).
+Spare flip-flops are clocked in every cycle, so they cost clock power
+(section Power).
 
-ECO 1
-~~~~~
+ECO scripts
+~~~~~~~~~~~
 
-ECO 1 is a metal-only change on the base's final database. Its RTL, model and
-bench changes are patches in ``eco/eco1/`` that make applies to a copy in the
-build folder. The ECO's logic is written as a small patch module cut at named
-registers and nets of the base:
-
-- ``u_regs.set_thresholds[27:24]`` are four spare ``hclk`` flip-flops with
-  the settings reset, loaded from ``ahb_hwdata[27:24]`` when
-  the THRESHOLDS write enable (the enable net of the register's clock gate) is
-  high. The read data register's bits 27:24 take them while THRESHOLDS is
-  addressed.
-- ``u_budget.snap_thresholds[27:24]`` are four spare ``clk_px`` flip-flops
-  loaded when the snapshot is taken (the enable net of the snapshot's clock
-  gate). The spare flip-flops are on the ungated clocks, so each holds its
-  value through a select in the patch.
-- Three spare ``clk_px`` flip-flops hold the counted bits, cleared by the
-  pixel-domain reset and loaded in the band state.
-- The band registers' data inputs are cut from the base's band logic and
-  driven by the patch. For a counted threshold T it tests apl + HYSTERESIS
-  >= T split at the nibble. With H the difference of the high nibbles of apl
-  and T, and s the low nibble of apl plus HYSTERESIS (0 to 30), the test
-  holds for H >= 1, for H = 0 with s >= T[3:0], and for H = -1 with s >=
-  T[3:0] + 16. The adder is then four bits wide and lies beside the compares
-  of the high nibble, not ahead of them, and the band path is 12 gates deep
-  where a 9-bit sum ahead of a 9-bit compare made it 15.
-
-The patch is synthesised on its own onto the spare types and bound to free
-spares in two steps. Each cell first gets a place where its nets pull it,
-between the base's drivers and loads and the other patch cells, with the
-nets on the longest paths pulling hardest. The cells then take the free
-spare of their type nearest that place, those on the longest paths first,
-and two passes move each cell to a nearer free spare where its bound
-neighbours now pull it. The cells are then connected. Every changed net is routed again on Metal1 to Metal5, and the
-ECO adds, moves and removes no cell. Repairs of slew, capacitance, hold and
-antennas use spare buffers and diodes or a change of layer only. The
-sign-off's equivalence of the reconnected netlist against the synthesised
-patched RTL shows that the patch is correct, and its frozen check shows that
-cells, placement, pins, outline and the base layers are unchanged.
+The metal-only ECO scripts (``eco/metal_eco.tcl``, ``eco/antenna_round.tcl``,
+``eco/eco_procs.tcl``, ``eco/eco_timing.tcl``, ``eco/patch_synth.tcl`` and
+``eco/design_copy.py``) and ECO 1's patches and sign-off configuration
+(``eco/eco1/`` and ``signoff/sfc_eco1.toml``) stay in the tree, outside the
+build and CI. They run at commit 8411f7f (release 1.3), whose RTL they patch.
 
 Clock trees
 -----------
@@ -663,8 +630,8 @@ move the count by about half, which is why the specification's ceiling of
 database of run 28, from the routed database of run 29, which holds the
 clock power changes but stopped before its ECO, and from the final
 databases of runs 31 and 32 (run 32 is the recording run of release 1.2),
-and from the final database of run 35, the first base with spare cells
-(section Spare cells and ECO 1).
+and from the final database of run 35, the first layout with spare cells
+(section Spare cells).
 
 ====================================================  =======  ==========  ========  ========  ========
 cells                                                  run 28     run 29,    run 31    run 32    run 35
@@ -742,7 +709,7 @@ logic                  5.6 mW        7.8 mW        7.9 mW
 macros                 48.9 mW       48.9 mW       48.9 mW
 =====================  ============  ============  ============
 
-Run 35, the first base with spare cells, read 101.21 mW in the sign-off,
+Run 35, the first layout with spare cells, read 101.21 mW in the sign-off,
 of which the spare cells drew 0.242 mW (their instances' power, nearly all
 in the 54 clocked spare flip-flops).
 

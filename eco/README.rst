@@ -1,6 +1,11 @@
 Metal-only ECOs
 ===============
 
+The scripts and patches here run at commit 8411f7f (release 1.3), whose RTL
+the patches change, and are outside the build and CI. The sections of the
+specification and the interface description cited below are those of that
+commit.
+
 The base layout of release 1.3 holds 54 groups of spare cells (specification,
 section Spare cells and ECO 1). A change of function after the base is frozen
 is made on the base's final database by binding a small patch netlist to free

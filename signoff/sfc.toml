@@ -24,3 +24,18 @@ built = "build/sfc/final/sfc_*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/sfc/final/*.sdc"
+
+# EXTRA BENCHES
+# They count for coverage and mutants but not at a release, so make signoff
+# also runs them as an own check on the RTL and the final netlist.
+[[extra_bench]]
+top = "sfc_hysteresis_tb"
+files = ["tb/sfc_hysteresis_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bands", "+test=resets", "+test=registers"]
+
+[[extra_bench]]
+top = "sfc_repairs_tb"
+files = ["tb/sfc_repairs_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=admission", "+test=snapshot"]

@@ -140,8 +140,13 @@ reason = "hresetn as an hclk flop holds it, synchronised into clk_px for the tab
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_budget.commit_ack", "u_regs.commit_req", "u_mbist.mbist_busy", "u_mbist.mbist_done", "u_mbist.mbist_hold", "u_mbist.g_narrow[*].u_collar.fail", "u_mbist.g_wide[*].u_collar.fail", "u_regs.read_gray", "u_regs.read_pointer[4]", "u_regs.write_gray", "u_tap.mbist_abort_req", "u_tap.mbist_start_req"]
+from = ["u_budget.commit_ack", "u_regs.commit_req", "u_mbist.mbist_hold", "u_regs.read_gray", "u_regs.read_pointer[4]", "u_regs.write_gray", "u_tap.mbist_abort_req", "u_tap.mbist_start_req"]
 reason = "single-bit levels and Gray-coded FIFO pointers, each through a two-flop synchroniser; the top bit of the read pointer is its own Gray bit, and synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_busy", "u_mbist.mbist_done", "u_mbist.g_narrow[*].u_collar.fail", "u_mbist.g_wide[*].u_collar.fail"]
+reason = "the MBIST status word, each bit through a two-flop synchroniser into tck; the bits of one change move within two clk_px cycles of each other, far less than a tck cycle, so they resolve at most one tck cycle apart, and the TAP captures only a word that two successive samples agree on"
 
 [[crossing]]
 scheme = "qualified"
