@@ -237,7 +237,7 @@ OWN_CHECKS := check-scan-shift check-reset-x check-em check-topmetal2 check-outl
 signoff: views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks || status=1; \
 	exit $$status
 
 own-checks:

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GROUP MIX
 # Sized from ECO 1's logic synthesised alone onto these types (the
-# specification, section Spare cells and ECO 1). The flop is a scan flop with
+# specification, section Spare cells). The flop is a scan flop with
 # an asynchronous reset, so that it can become a register of either kind.
 set spare_mix {
   sg13g2_sdfrbpq_1 1

@@ -130,6 +130,12 @@ reason = "the pixel reset pin, synchronised on both edges in clk_px and into hcl
 
 [[crossing]]
 scheme = "other"
+from = ["rst_px_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the pixel reset synchroniser and the tester drives rst_px_n from the 20 MHz source like the other held inputs, so it is a synchronous input there, timed against clk_px with the 10 ns budget of shift mode"
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously and must rise while tms is high, so the controller stays in Test-Logic-Reset at the first tck edges after the release; its recovery and removal are timed from the falling edge of tck"
 
