@@ -471,6 +471,19 @@ otherwise. A dash means the stage was not reached.
      - 0 (router, sign-off DRC)
      - 1,089,805 (sign-off)
      - 44,726 placed and 14 macros
+   * - 43
+     - e9f2b2d (flow), aa77336 (sign-off), empty build folder
+     - final and views of release 1.4, the repaired RTL; first sign-off:
+       29 groups pass, ``crossings`` fails (``rst_px_n`` in shift mode);
+       sign-off again at aa77336 with ``--record``: SIGNOFF PASS, 30 groups; every own
+       check passes
+     - +0.184 (sign-off)
+     - 0 (sign-off)
+     - +0.055 at fast, +0.117 at slow (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 1,092,430 (sign-off)
+     - 44,219 placed, 568 antenna diodes and 14 macros
 
 Records
 -------
@@ -518,3 +531,5 @@ Records
 - ``r35-spares-eco1.rst``: runs 35 to 42, the base with spare cells, the
   ECO stage's pin margin and hold cells, the trials of ECO 1, its antenna
   rounds and base wires, and release 1.3's recording and release runs.
+- ``r43-repairs.rst``: run 43, release 1.4's repaired RTL laid out, the
+  pixel reset in shift mode's crossings, and the scan enable's timing.
