@@ -142,7 +142,24 @@ layout::
          6 runs each on the RTL and on build/sfc/final/sfc.v, 412 s
 
 The four-state reset, TopMetal2, outline and floorplan, abstract, netlist
-against GDS and power window checks passed as well.
+against GDS and power window checks passed as well. ``make checks-bad`` ran
+on run 43's build at d9a9efd, and every own check failed on its bad input,
+the extra benches on a netlist with one HYSTERESIS register bit stuck among
+them::
+
+    FAIL sfc_hysteresis_tb netlist test=bands: ERROR: HYSTERESIS 8: each
+         threshold crossed up and down by less than, exactly and more than H:
+         frame 15, apl 0x3b, H 8, thresholds 0xc08040, counted 001: ...
+    FAIL pin_margin: capacitance 0.960 of limit at place9480/X
+         (4608.00 fF / 4800.00 fF), above 0.90
+    FAIL netlist narrow_dout0: BENCH FAIL narrow_dout0: fail bits 0x0000,
+         expected 0x1000 (1 errors, TAP 0), 56 s
+    FAIL power window: from_ns is 52439.969 in .../shifted_window.toml, the
+         workload run gives 52431.636
+
+``make notes RUN_LABEL="run 43"`` wrote the drop and current maps
+(runs/maps.rst) and the generated tables of the integration notes from the
+same build and the second sign-off.
 
 Scan enable
 -----------
