@@ -484,6 +484,17 @@ otherwise. A dash means the stage was not reached.
      - 0 (router, sign-off DRC)
      - 1,092,430 (sign-off)
      - 44,219 placed, 568 antenna diodes and 14 macros
+   * - 44
+     - d9a9efd, clean checkout, empty build folder
+     - release run of release 1.4: SIGNOFF PASS (31 groups, record 19 of
+       19); every own check passes; databases equal to run 43's
+     - +0.184 (sign-off)
+     - 0 (sign-off)
+     - +0.055 at fast (sign-off)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 1,092,430 (sign-off)
+     - 44,219 placed, 568 antenna diodes and 14 macros
 
 Records
 -------
@@ -531,5 +542,5 @@ Records
 - ``r35-spares-eco1.rst``: runs 35 to 42, the base with spare cells, the
   ECO stage's pin margin and hold cells, the trials of ECO 1, its antenna
   rounds and base wires, and release 1.3's recording and release runs.
-- ``r43-repairs.rst``: run 43, release 1.4's repaired RTL laid out, the
+- ``r43-repairs.rst``: runs 43 and 44, release 1.4's repaired RTL laid out, the
   pixel reset in shift mode's crossings, and the scan enable's timing.

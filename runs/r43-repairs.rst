@@ -161,6 +161,25 @@ them::
 (runs/maps.rst) and the generated tables of the integration notes from the
 same build and the second sign-off.
 
+The release run
+---------------
+
+Run 44 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+d9a9efd in an empty build folder, at the Makefile's thread counts, from
+04:19 to 06:53::
+
+    PASS  rebuilt      10 of 10 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sfc: 31 passed; not applicable: frozen, levels, faults
+
+Every own check passed again, with run 43's figures (pin margin 0.880 and
+0.708, EM Metal1 30.2%, timing model -37 to +38 ps, the eight MBIST fault
+cases and the extra benches on the final netlist), and ``git status`` in
+the checkout was empty afterwards. The synthesized netlist and the placed,
+clock tree, global route, routed, ECO and final databases are byte for
+byte equal to run 43's. The two GDS files differ as files; we did not
+compare them further.
+
 Scan enable
 -----------
 
