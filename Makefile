@@ -39,7 +39,7 @@ $(BUILD)/stamps/place: flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/confi
 	$(stamp)
 $(BUILD)/stamps/cts: flow/cts.tcl flow/macro_clocks.tcl $(SDC) FORCE
 	$(stamp)
-$(BUILD)/stamps/groute: flow/route.tcl FORCE
+$(BUILD)/stamps/groute: flow/route.tcl flow/diodes.tcl FORCE
 	$(stamp)
 $(BUILD)/stamps/droute: flow/droute.tcl FORCE
 	$(stamp)
@@ -231,8 +231,9 @@ SIGNOFF_OUT := build/signoff/sfc
 
 .PHONY: signoff signoff-run own-checks check-scan-shift check-reset-x check-em check-topmetal2 check-outline checks-bad
 .PHONY: check-abstract check-timing-model check-netlist-gds check-mbist-fault check-power-window check-pin-margin check-extra-benches
+.PHONY: check-antenna-strict
 OWN_CHECKS := check-scan-shift check-reset-x check-em check-topmetal2 check-outline check-abstract \
-  check-timing-model check-netlist-gds check-mbist-fault check-pin-margin check-extra-benches
+  check-timing-model check-netlist-gds check-mbist-fault check-pin-margin check-extra-benches check-antenna-strict
 
 signoff: views
 	status=0; \
@@ -286,6 +287,19 @@ check-extra-benches:
 
 check-power-window:
 	$(PYTHON) checks/power_window.py
+
+# Antenna rules on the GDS with the macros' own metal and gates, a diode or a
+# driver counting only from the metal that joins it. Takes about half an hour.
+# The LEFs give the masters' sizes, so that each gate is named by its instance.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+ANTENNA_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,\
+  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+check-antenna-strict:
+	$(PYTHON) checks/antenna_strict.py $(BUILD)/final/sfc.gds --work $(BUILD)/checks/antenna_strict --threads 8 \
+	  --def $(BUILD)/final/sfc.def $(ANTENNA_LEFS)
 
 # Load and slew of every pin against 90% of its own limit at the slow corner.
 # The flow's final SPEF is nominal, so the check reads the sign-off's slow
@@ -341,6 +355,10 @@ checks-bad:
 	! DB=$(BUILD)/final/sfc.odb SPEF=$(BUILD)/checks/pin_overload/slow.spef OUT=$(BUILD)/checks/pin_overload/pin_margin.txt \
 	  $(OPENROAD) checks/pin_margin.tcl > $(BUILD)/checks/pin_overload.log
 	grep "^FAIL" $(BUILD)/checks/pin_overload.log | grep -qF -f $(BUILD)/checks/pin_overload.txt
+	$(PYTHON_EXE) tests/cases/checks/antenna_plates.py $(BUILD)/checks/antenna_plates.gds > $(BUILD)/checks/antenna_plates.txt
+	! $(PYTHON) checks/antenna_strict.py $(BUILD)/checks/antenna_plates.gds --work $(BUILD)/checks/antenna_strict_bad --threads 2 \
+	  > $(BUILD)/checks/antenna_plates.log
+	$(call expect_all,antenna_plates)
 
 # CORRELATION
 # The ECO stage's endpoint slacks from its last extraction beside sign-off's.

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set kinds {
   {spare_*_tie*         "spare cells, their tie cells"}
   {spare_*              "spare cells"}
+  {macro_diode_*        "diodes at macro pins"}
   {ANTENNA_*            diodes}
   {tie_*                "tie cells"}
   {scan_lockup_*        "scan lockup latches"}

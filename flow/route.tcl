@@ -11,6 +11,15 @@ set_wire_parasitics
 set_thread_count $threads
 set_dont_use $dont_use
 
+# DIODES AT THE MACRO PINS
+source flow/diodes.tcl
+place_macro_diodes
+global_connect
+detailed_placement
+check_placement -verbose
+report_macro_diodes $build/reports/macro_diodes.txt
+puts [exec cat $build/reports/macro_diodes.txt]
+
 # GLOBAL ROUTE
 set_route_layers
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
